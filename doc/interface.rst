@@ -1,0 +1,356 @@
+Interface
+=========
+
+Marialite-TS has four receive lanes, four output streams, a register port, a core clock and reset, and scan ports.
+Every port is a scalar or a packed vector on the top level ``marialite_ts``.
+Lane ports are timed by their own recovered clock, output ports by ``core_clk``, and the register port is unclocked.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     - Core clock, 115 MHz (8.696 ns).
+   * - ``core_rst_n``
+     - in
+     - 1
+     - Core reset, active low, asserted asynchronously, released through a synchronizer.
+   * - ``rx<n>_clk``
+     - in
+     - 1
+     - Recovered clock of lane n (n = 0 to 3), 80 MHz within 100 ppm.
+   * - ``rx<n>_rst_n``
+     - in
+     - 1
+     - Lane reset, active low, asynchronous to every clock.
+   * - ``rx<n>_data``
+     - in
+     - 32
+     - Lane word, sampled on the rising edge of ``rx<n>_clk``.
+   * - ``rx<n>_flags``
+     - in
+     - 4
+     - Lane flags: bit 0 ``skip``, bit 1 ``start``, bit 2 ``end``, bit 3 ``err``.
+   * - ``tx<n>_data``
+     - out
+     - 32
+     - Output word of output n.
+   * - ``tx<n>_valid``
+     - out
+     - 1
+     - Output word valid.
+   * - ``tx<n>_start``
+     - out
+     - 1
+     - First word of a frame.
+   * - ``tx<n>_end``
+     - out
+     - 1
+     - Last word of a frame (its CRC).
+   * - ``tx<n>_ready``
+     - in
+     - 1
+     - The framer takes the word when ``tx<n>_valid`` and ``tx<n>_ready`` are both high at a ``core_clk`` edge.
+   * - ``reg_req``
+     - in
+     - 1
+     - Register request, four-phase.
+   * - ``reg_write``
+     - in
+     - 1
+     - 1 for a write, 0 for a read.
+   * - ``reg_addr``
+     - in
+     - 8
+     - Register address.
+   * - ``reg_wdata``
+     - in
+     - 32
+     - Write data.
+   * - ``reg_ack``
+     - out
+     - 1
+     - Register acknowledge.
+   * - ``reg_rdata``
+     - out
+     - 32
+     - Read data.
+   * - ``test_mode``
+     - in
+     - 1
+     - Test mode. Holds the reset synchronizers' outputs inactive and the SRAMs disabled. 0 in operation.
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable. Drives the clock gates' test enable. 0 in operation.
+   * - ``scan_in``
+     - in
+     - 12
+     - Scan chain inputs. Chains 0 to 7 are in the core domain, chain 8 + n in lane n.
+   * - ``scan_out``
+     - out
+     - 12
+     - Scan chain outputs. Held low in the RTL, driven by the chains once they are stitched.
+
+Lane input
+----------
+
+A lane word is taken at each rising edge of ``rx<n>_clk`` unless its ``skip`` flag is set.
+A skipped word is dropped and its other flags are ignored.
+
+A fragment is one lane's part of one timeframe.
+It opens with a marker (``start`` set, data holds the 32-bit timeframe number), carries payload words and closes with a word flagged ``end``.
+The data of the ``end`` word is the CRC-32 of the marker and the payload.
+A fragment holds 2 to 768 words, marker and ``end`` word included.
+A word with both ``start`` and ``end`` set is a marker.
+A word flagged ``err`` is queued as received and marks its fragment as bad.
+
+CRC-32 is the IEEE 802.3 code (reflected polynomial 0xEDB88320, initial value 0xFFFFFFFF, final inversion).
+Each 32-bit word enters it as four bytes, least significant byte first, so the value equals ``zlib.crc32`` of the words packed little-endian.
+
+Timeframes follow a common period of at least 768 words of the slowest lane.
+Each lane sends at most one fragment per timeframe and skip words for the rest of the period.
+The block carries every word of this traffic when the timeframes are spread, which means that any four consecutive timeframes go to four different outputs.
+
+Each lane has an elastic buffer of ``DEPTH`` words (16 in this build).
+A word that arrives while the buffer is full is lost, and the next word that is stored carries a loss flag that marks its fragment as bad and is counted.
+
+Deskew
+------
+
+A lane takes part in deskew while it is enabled (``LANE_ENABLE``) and out of reset.
+A marker at the head of such a lane is held there.
+A deskew round starts when the first marker is held.
+It ends when every taking-part lane holds a marker, or 12 core cycles (``DEPTH/2`` words at 80 MHz) after it started, whichever comes first.
+
+At the end of a round every held marker is consumed.
+The aligned number is the number that most held lanes carry.
+On a tie the older number wins, where A is older than B when (B - A) mod 2^32 lies in 1 to 2^31 - 1.
+The lanes that carry the aligned number are released together with the destination ``map[N mod 16]``.
+The other held markers are discarded with their fragments, and each is counted in ``MARKERS_DISCARDED``.
+A marker whose number is not newer than the last released number is discarded in the same way when its round ends, so a lane whose marker arrives after its timeframe was released loses that fragment.
+
+After the release each lane runs alone until the fragment closes.
+A lane word that is not a marker and arrives while the lane has no open fragment is discarded and counted in ``WORDS_DISCARDED``.
+
+Queues and pages
+----------------
+
+Each input i has sixteen pages' worth of storage in each of its two SRAMs, 32 pages of 32 words in all, shared by its four queues (i, d), d = 0 to 3.
+A released fragment goes to queue (i, map[N mod 16]), starting on a fresh page.
+The lowest free page is allocated.
+
+A fragment is closed normally by its ``end`` word.
+It is closed as truncated, and marked bad, when any of the following happens while it is open:
+
+- a new marker reaches the head of the lane (the marker then takes part in deskew),
+- the lane is disabled by ``LANE_ENABLE``,
+- the lane is reset,
+- its 769th word arrives (the word is discarded),
+- a page is needed and none is free (the word is discarded).
+
+After a truncation, the lane's words up to the next marker are discarded and counted in ``WORDS_DISCARDED``.
+A fragment whose marker finds no free page is discarded whole.
+Every truncation is counted in ``TRUNCATED``.
+
+A page is freed when its words have all been read and the reader has moved on to the next page of its fragment, or when the fragment closed in that page has been sent completely.
+The free page count of each input can be read in ``FREE_PAGES``.
+
+Slots and rotation
+------------------
+
+Time is divided into slots of ``SLOT_LENGTH`` core cycles (16 to 256).
+At each slot boundary the rotation ``s`` advances by one, modulo 4.
+Let P be map[0] to map[3] when the map is spread (map[k + 4] = map[k] for every k and map[0] to map[3] are four different outputs), and 0, 1, 2, 3 otherwise.
+In slot ``s``, output P[k] reads input (k + s) mod 4, for k = 0 to 3.
+Each input therefore serves exactly one of its queues per slot, and every output reads from exactly one input.
+
+Output frames
+-------------
+
+An output sends one frame for each stretch of one fragment that it reads in a slot.
+A frame consists of the stretch's words as they were received, a descriptor and a CRC word.
+The first word is flagged ``start`` and the CRC word ``end``.
+The CRC word holds the CRC-32 of the frame's data words and its descriptor, as defined above.
+A frame grows while its queue receives words during the slot, and always closes inside its slot.
+
+.. list-table:: Descriptor word
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 31:30
+     - Source input.
+   * - 29
+     - Last piece. The frame holds the fragment's last queued word, or the fragment was closed with all its words already sent.
+   * - 28
+     - Error. Set only with last piece, when the fragment had a CRC mismatch, a word flagged ``err``, a lane-side loss or a truncation.
+   * - 27:26
+     - 0.
+   * - 25:16
+     - Offset of the frame's first word within its fragment (the marker is at 0).
+   * - 15:0
+     - Bits 15:0 of the fragment's timeframe number.
+
+When a fragment is closed after all its queued words were sent, the next slot of its queue sends a frame of only its descriptor (flagged ``start``, last piece and error set, offset equal to the number of words already sent) and its CRC.
+
+``tx<n>_valid`` may fall inside a frame while the queue is empty.
+While ``tx<n>_valid`` is high and ``tx<n>_ready`` is low, the output holds its word and flags.
+Every word that is read from a queue reaches the output, whatever ``tx<n>_ready`` does.
+
+Throughput and latency, with ``tx<n>_ready`` high:
+
+- the first word of a slot is at the output pin (``tx<n>_valid`` high) within 6 core cycles after the slot boundary, when its queue holds data at the boundary,
+- the output moves one word per core cycle while its queue holds data, except for the descriptor and CRC words and two cycles after each fragment end,
+- the read stops when fewer than three cycles of the slot remain.
+
+Register port
+-------------
+
+The port is four-phase and unclocked.
+
+1. The master sets ``reg_addr``, ``reg_write`` and ``reg_wdata`` and then raises ``reg_req``.
+   It holds them until ``reg_ack`` rises.
+2. ``reg_req`` passes a two-flop synchronizer.
+   The access is made in the cycle after, and ``reg_ack`` rises one cycle later.
+   For a read, ``reg_rdata`` is loaded one cycle before ``reg_ack`` rises and holds until the next read.
+3. The master lowers ``reg_req``, and the block lowers ``reg_ack`` when it sees ``reg_req`` low.
+
+While ``core_rst_n`` is low the port takes no access and ``reg_ack`` and ``reg_rdata`` are 0.
+An access that a core reset interrupts is lost.
+A request that is still high when the reset ends is taken as a new access.
+
+Each address holds one 32-bit register.
+An unmapped address reads 0, and writes to it or to a read-only register are ignored, with ``reg_ack`` given as usual.
+
+.. list-table:: Registers
+   :header-rows: 1
+   :widths: 10 18 8 14 50
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x4D54_5301
+     - Block identifier.
+   * - 0x01
+     - ``LANE_ENABLE``
+     - RW
+     - 0xF
+     - Bit n enables lane n. Bits 31:4 read 0.
+   * - 0x02
+     - ``SLOT_LENGTH``
+     - RW
+     - 64
+     - Slot length in core cycles, bits 8:0. A value below 16 is stored as 16 and a value above 256 as 256.
+   * - 0x03
+     - ``MAP``
+     - RW
+     - 0xE4E4_E4E4
+     - Destination map. map[n] is bits 2n+1:2n, n = 0 to 15.
+   * - 0x04
+     - ``STATUS``
+     - RO
+     -
+     - Bits 3:0: lane n is in reset. Bit 4: the map is spread.
+   * - 0x05
+     - ``FREE_PAGES``
+     - RO
+     - 0x2020_2020
+     - Free pages of input n in bits 8n+5:8n.
+   * - 0x10 + 8n + k
+     - lane n counter k
+     - RW
+     - 0
+     - See the counter table. A write clears the counter.
+   * - 0x30 + 2n + k
+     - output n counter k
+     - RW
+     - 0
+     - k = 0 ``FRAMES``: frames sent. k = 1 ``WORDS``: words transferred, descriptor and CRC included. A write clears the counter.
+
+.. list-table:: Lane counters
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - k
+     - Name
+     - Counts
+   * - 0
+     - ``FRAGMENTS``
+     - Fragments released by deskew.
+   * - 1
+     - ``WORDS``
+     - Words written into a queue.
+   * - 2
+     - ``CRC_ERRORS``
+     - Fragments whose ``end`` word does not match their CRC.
+   * - 3
+     - ``DECODE_ERRORS``
+     - Words flagged ``err`` in released fragments.
+   * - 4
+     - ``MARKERS_DISCARDED``
+     - Markers discarded by deskew.
+   * - 5
+     - ``WORDS_DISCARDED``
+     - Lane words discarded after the elastic buffer for any reason, markers excluded.
+   * - 6
+     - ``TRUNCATED``
+     - Fragments closed without their ``end`` word.
+   * - 7
+     - ``OVERFLOWS``
+     - Losses into a full elastic buffer. A run of consecutive lost words counts once.
+
+Counters are 32 bits wide and wrap.
+A read returns the value before the cycle's event.
+A clear and an event in the same cycle leave the counter at 1.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - ``MAP`` written in the cycle a release reads it
+     - The release uses the old map.
+   * - ``MAP`` written in mid-traffic
+     - Each fragment keeps the destination of its release. The rotation follows the new map from the next slot boundary.
+   * - ``SLOT_LENGTH`` written near a boundary
+     - The slot counter loads the length at each boundary. A write made in the last cycle of a slot takes effect at the boundary after next.
+   * - ``LANE_ENABLE`` cleared in mid-fragment
+     - The open fragment is closed as truncated and the lane's later words are discarded.
+   * - Counter read or clear in the cycle it counts
+     - See the counter rules above.
+   * - Page allocation and release in one cycle
+     - Both take effect. A page released in a cycle can be allocated from the next cycle on.
+   * - Register request around a core reset
+     - See the register port rules above.
+
+Resets
+------
+
+A core reset clears every core register, every queue and the configuration, and through a synchronizer in each lane domain it also clears each lane's write side and pointer, so both halves of every buffer restart empty.
+While ``core_rst_n`` is low, every ``tx<n>_valid`` and ``reg_ack`` is 0.
+
+A lane reset alone stops its lane's writes and keeps the write pointer.
+In the core it acts as a synchronous flush through a two-flop synchronizer.
+The flush empties the lane's buffer, closes its open fragment as truncated and drops the lane from deskew until it shows a marker newer than the last released number.
+The lane takes words again from the third rising edge of ``rx<n>_clk`` after ``rx<n>_rst_n`` rises.
+No core flop is cleared asynchronously by a lane reset.

@@ -1,0 +1,545 @@
+#!/usr/bin/env python3
+import argparse
+import itertools
+import multiprocessing
+import struct
+import sys
+import time
+import zlib
+
+import numpy
+
+# clocks as exact fractions of a core cycle
+UNITS = 33333333
+WORD_UNITS = 47911875
+PERIOD_UNITS = 36803680000
+
+PAGE_WORDS = 32
+PAGES = 32
+MAX_LENGTH = 768
+MAX_PAGES = MAX_LENGTH // PAGE_WORDS
+STOP_CYCLES = 3
+END_GAP = 2
+POLYNOMIAL = 0xEDB88320
+
+SLOTS_MAIN = [16, 32, 64, 128, 256]
+SLOTS_PLAN = [16, 32, 64, 128] + list(range(129, 257))
+SLOTS_ALL = list(range(16, 257))
+ORDERS = [(0, 1, 2, 3), (0, 1, 3, 2), (0, 2, 1, 3), (0, 2, 3, 1), (0, 3, 1, 2), (0, 3, 2, 1)]
+ROTATIONS = ["plan", "map"]
+
+
+def ceil_div(numerator, denominator):
+    return -((-numerator) // denominator)
+
+
+# frame format
+
+def crc32_words(words, crc=0):
+    return zlib.crc32(struct.pack("<%dI" % len(words), *words), crc)
+
+
+def crc32_update(state, word):
+    state ^= word
+    for _ in range(32):
+        if state & 1:
+            state = (state >> 1) ^ POLYNOMIAL
+        else:
+            state >>= 1
+    return state
+
+
+def crc32_serial(words):
+    state = 0xFFFFFFFF
+    for word in words:
+        state = crc32_update(state, word)
+    return state ^ 0xFFFFFFFF
+
+
+def descriptor(source, number, offset, last, error):
+    if error and not last:
+        raise ValueError("error flag without last piece")
+    if not 0 <= offset < 1024:
+        raise ValueError("offset out of range")
+    return (source << 30) | (int(last) << 29) | (int(error) << 28) | (offset << 16) | (number & 0xFFFF)
+
+
+def descriptor_fields(word):
+    return {
+        "source": (word >> 30) & 3,
+        "last": (word >> 29) & 1,
+        "error": (word >> 28) & 1,
+        "zero": (word >> 26) & 3,
+        "offset": (word >> 16) & 0x3FF,
+        "number": word & 0xFFFF,
+    }
+
+
+def frame(payload, source, number, offset, last, error):
+    head = descriptor(source, number, offset, last, error)
+    data = list(payload) + [head]
+    words = data + [crc32_words(data)]
+    starts = [index == 0 for index in range(len(words))]
+    ends = [index == len(words) - 1 for index in range(len(words))]
+    return list(zip(words, starts, ends))
+
+
+def fragment(number, payload):
+    words = [number] + list(payload)
+    return words + [crc32_words(words)]
+
+
+def fragment_good(words):
+    return len(words) >= 2 and crc32_words(words[:-1]) == words[-1]
+
+
+def split_frames(words, source, stretches, error=False):
+    frames = []
+    offset = 0
+    for count in stretches:
+        last = offset + count == len(words)
+        frames.append(frame(words[offset:offset + count], source, words[0], offset, last, error and last))
+        offset += count
+    return frames
+
+
+def join_frames(frames):
+    words = []
+    for item in frames:
+        data = [word for word, _, _ in item]
+        if crc32_words(data[:-1]) != data[-1]:
+            raise ValueError("frame crc mismatch")
+        fields = descriptor_fields(data[-2])
+        if fields["offset"] != len(words):
+            raise ValueError("frame offset mismatch")
+        words.extend(data[:-2])
+    return words
+
+
+def frame_self_test():
+    failures = []
+
+    reference = [0x00012345, 0xDEADBEEF, 0x00000000, 0xFFFFFFFF]
+    if crc32_serial(reference) != crc32_words(reference):
+        failures.append("word-serial crc differs from zlib")
+    if crc32_words([]) != 0:
+        failures.append("empty crc is not 0")
+    if crc32_words([0x64636261]) != zlib.crc32(b"abcd"):
+        failures.append("byte order is not little-endian")
+
+    generator = numpy.random.default_rng(7)
+    for length in (2, 3, 33, 768):
+        payload = [int(word) for word in generator.integers(0, 2**32, length - 2, dtype=numpy.uint64)]
+        words = fragment(0x89ABCDEF + length, payload)
+        if len(words) != length or not fragment_good(words):
+            failures.append("fragment of %d words fails its own crc" % length)
+        broken = list(words)
+        broken[length // 2] ^= 1 << 17
+        if fragment_good(broken):
+            failures.append("flipped bit not seen in fragment of %d words" % length)
+        stretches = []
+        left = length
+        while left:
+            count = min(left, 1 + (left * 7) % 61)
+            stretches.append(count)
+            left -= count
+        frames = split_frames(words, 2, stretches)
+        if join_frames(frames) != words:
+            failures.append("frames of a %d-word fragment do not rejoin" % length)
+        closing = descriptor_fields(frames[-1][-2][0])
+        if closing["last"] != 1 or closing["source"] != 2 or closing["number"] != words[0] & 0xFFFF:
+            failures.append("closing descriptor of a %d-word fragment is wrong" % length)
+        if any(descriptor_fields(item[-2][0])["last"] for item in frames[:-1]):
+            failures.append("inner frame of a %d-word fragment flagged last" % length)
+        for item in frames:
+            flags = [(start, end) for _, start, end in item]
+            if flags[0] != (True, False) or flags[-1] != (False, True) or any(flags[1:-1]) and any(any(pair) for pair in flags[1:-1]):
+                failures.append("start or end flag misplaced in a %d-word fragment" % length)
+                break
+
+    # truncated fragment whose words were all sent
+    sent = fragment(0x00000042, [1, 2, 3])[:3]
+    only = frame([], 1, 0x42, len(sent), True, True)
+    fields = descriptor_fields(only[0][0])
+    if len(only) != 2 or only[0][1] is not True or only[1][2] is not True:
+        failures.append("descriptor-only frame has wrong length or flags")
+    if (fields["offset"], fields["last"], fields["error"]) != (3, 1, 1):
+        failures.append("descriptor-only frame has wrong fields")
+    if only[1][0] != crc32_words([only[0][0]]):
+        failures.append("descriptor-only frame has wrong crc")
+
+    try:
+        descriptor(0, 0, 0, False, True)
+        failures.append("error flag accepted without last piece")
+    except ValueError:
+        pass
+    return failures
+
+
+# queue occupancy, fast form
+
+def write_count(fraction, times, lengths):
+    numerator = numpy.asarray(times, dtype=numpy.int64) * UNITS - fraction
+    counts = numpy.where(numerator >= 0, numerator // WORD_UNITS + 1, 0)
+    return numpy.minimum(counts[..., None], lengths)
+
+
+def pages_freed(read, lengths, pages):
+    return numpy.where(read >= lengths, pages, numpy.maximum(read - 1, 0) // PAGE_WORDS)
+
+
+def fragment_held(slot, fraction, queries, lengths):
+    period = 4 * slot
+    phases = numpy.arange(period, dtype=numpy.int64)
+    pages = (lengths + PAGE_WORDS - 1) // PAGE_WORDS
+
+    # reads done at the end of each service window
+    windows = int(queries.max()) // period + 2
+    read_end = numpy.zeros((windows + 1, period, lengths.size), numpy.int32)
+    for window in range(windows):
+        start = period * window - phases
+        written = write_count(fraction, start + slot - 4, lengths)
+        read_end[window + 1] = numpy.minimum(read_end[window] + slot - 2, written)
+
+    # pages held at each query time
+    held = numpy.empty((period, lengths.size, queries.size), numpy.int8)
+    for index, moment in enumerate(queries):
+        window = (moment + phases) // period
+        start = period * window - phases
+        before = read_end[window, phases]
+        into = numpy.minimum(moment - start, slot - 2)
+        limit = write_count(fraction, numpy.minimum(moment, start + slot - 2) - 2, lengths)
+        read = numpy.minimum(before + into[:, None], limit)
+        written = write_count(fraction, numpy.array(moment), lengths)
+        held[:, :, index] = (written + PAGE_WORDS - 1) // PAGE_WORDS - pages_freed(read, lengths, pages)
+    return held
+
+
+def window_tables(slot, fraction, lengths):
+    steps = numpy.arange(MAX_PAGES, dtype=numpy.int64)
+    allocation = ceil_div(fraction + steps * PAGE_WORDS * WORD_UNITS, UNITS)
+    tables = []
+    drained = True
+    for behind_index in range(5):
+        shifted = fraction - behind_index * PERIOD_UNITS
+        behind = -(shifted // UNITS)
+        own_fraction = shifted + behind * UNITS
+        if behind_index < 4:
+            held = fragment_held(slot, own_fraction, allocation + behind, lengths)
+            tables.append((behind, held))
+        else:
+            # same queue four timeframes back must be read out, end gap included
+            last = numpy.array([allocation[0] - 1 - END_GAP + behind])
+            held = fragment_held(slot, own_fraction, last, lengths)
+            drained = bool((held == 0).all())
+    return tables, drained
+
+
+def residues(order, rotation, input_index=0):
+    spread = sorted(order) == [0, 1, 2, 3]
+    if rotation == "plan" or not spread:
+        return [(input_index - order[k]) % 4 for k in range(4)]
+    return [(input_index - k) % 4 for k in range(4)]
+
+
+def residue_class(values):
+    sequences = set()
+    for first in range(4):
+        sequences.add(tuple((values[(first - back) % 4] - values[first]) % 4 for back in range(4)))
+    return tuple(sorted(sequences))
+
+
+def class_peak(slot, tables, sequences, lengths):
+    period = 4 * slot
+    pages = (lengths + PAGE_WORDS - 1) // PAGE_WORDS
+    valid = numpy.arange(MAX_PAGES)[None, :] < pages[:, None]
+    phases = numpy.arange(period)
+    best = numpy.full(lengths.size, -1, numpy.int16)
+    for sequence in sequences:
+        total = numpy.zeros((period, lengths.size, MAX_PAGES), numpy.int8)
+        for back, (behind, held) in enumerate(tables):
+            total += held[(phases - behind - sequence[back] * slot) % period]
+        total = numpy.where(valid[None, :, :], total, -1)
+        best = numpy.maximum(best, total.max(axis=(0, 2)))
+    return best
+
+
+def slot_peaks(job):
+    slot, fractions, classes, lengths = job
+    peaks = {key: numpy.full(lengths.size, -1, numpy.int16) for key in classes}
+    drained = True
+    for fraction in fractions:
+        tables, fraction_drained = window_tables(slot, fraction, lengths)
+        drained = drained and fraction_drained
+        for key in classes:
+            peaks[key] = numpy.maximum(peaks[key], class_peak(slot, tables, key, lengths))
+    return slot, peaks, drained
+
+
+def sweep(slots_plan, slots_map, lengths, steps, workers):
+    fractions = [UNITS * step // steps for step in range(steps)]
+    keys = {}
+    for order, rotation in itertools.product(ORDERS, ROTATIONS):
+        keys[(order, rotation)] = residue_class(residues(order, rotation))
+    jobs = []
+    for slot in sorted(set(slots_plan) | set(slots_map)):
+        wanted = set()
+        for (order, rotation), key in keys.items():
+            if (rotation == "plan" and slot in slots_plan) or (rotation == "map" and slot in slots_map):
+                wanted.add(key)
+        jobs.append((slot, fractions, sorted(wanted), lengths))
+    jobs.sort(key=lambda job: -job[0])
+    results = {}
+    if workers > 1:
+        with multiprocessing.Pool(workers) as pool:
+            for slot, peaks, drained in pool.imap_unordered(slot_peaks, jobs):
+                results[slot] = (peaks, drained)
+    else:
+        for job in jobs:
+            slot, peaks, drained = slot_peaks(job)
+            results[slot] = (peaks, drained)
+    return keys, results
+
+
+# queue occupancy, cycle by cycle
+
+def simulate(length, slot, order, rotation, start, timeframes, input_index=0):
+    spread = sorted(order) == [0, 1, 2, 3]
+    service = list(order) if rotation == "map" and spread else [0, 1, 2, 3]
+
+    writes = {}
+    for number in range(timeframes):
+        base = start + number * PERIOD_UNITS
+        for word in range(length):
+            writes.setdefault(ceil_div(base + word * WORD_UNITS, UNITS), []).append(number)
+    last_write = max(writes)
+
+    queues = [[] for _ in range(4)]
+    written = [0] * timeframes
+    read = [0] * timeframes
+    held = 0
+    stored = 0
+    peak_pages = 0
+    peak_words = 0
+    allocations = []
+    gap_until = 0
+    moment = 0
+    while moment <= last_write or any(queues):
+        readable = {number: written[number] for queue in queues for number in queue[:1]}
+
+        # writes of this cycle
+        for number in writes.get(moment, []):
+            if written[number] == 0:
+                queues[order[number % 4]].append(number)
+            written[number] += 1
+            stored += 1
+            if written[number] % PAGE_WORDS == 1:
+                held += 1
+                allocations.append((moment, number, written[number] // PAGE_WORDS, held))
+                peak_pages = max(peak_pages, held)
+        peak_words = max(peak_words, stored)
+
+        # read issue
+        rotation_step = (moment // slot) % 4
+        position = moment % slot
+        if rotation == "plan":
+            queue = queues[(input_index - rotation_step) % 4]
+        else:
+            queue = queues[service[(input_index - rotation_step) % 4]]
+        if position <= slot - STOP_CYCLES and moment >= gap_until and queue:
+            number = queue[0]
+            if read[number] < readable.get(number, 0):
+                before = read[number]
+                read[number] += 1
+                stored -= 1
+                if read[number] == length:
+                    held -= (length + PAGE_WORDS - 1) // PAGE_WORDS - max(before - 1, 0) // PAGE_WORDS
+                    queue.pop(0)
+                    gap_until = moment + END_GAP + 1
+                elif before >= 1 and before % PAGE_WORDS == 0:
+                    held -= 1
+        moment += 1
+    return peak_pages, peak_words, allocations
+
+
+def cross_check(cases):
+    failures = []
+    for length, slot, order, rotation, start in cases:
+        timeframes = 9
+        lengths = numpy.array([length])
+        values = residues(order, rotation)
+        _, _, allocations = simulate(length, slot, order, rotation, start, timeframes)
+        for number in range(4, timeframes):
+            moment_units = start + number * PERIOD_UNITS
+            whole = moment_units // UNITS
+            fraction = moment_units - whole * UNITS
+            tables, drained = window_tables(slot, fraction, lengths)
+            if not drained:
+                failures.append("case %s: queue not drained" % ((length, slot, order, rotation),))
+                continue
+            period = 4 * slot
+            expected = [held for _, owner, _, held in allocations if owner == number]
+            fast = []
+            for page in range(len(expected)):
+                total = 0
+                for back, (behind, table) in enumerate(tables):
+                    residue = values[(number - back) % 4]
+                    total += int(table[(whole - behind - residue * slot) % period, 0, page])
+                fast.append(total)
+            if fast != expected:
+                failures.append("case %s timeframe %d: fast %s, cycle %s" % ((length, slot, order, rotation), number, fast, expected))
+    return failures
+
+
+# reports
+
+def order_name(order):
+    return "".join(str(value) for value in order)
+
+
+def print_sweep(keys, results, lengths, slots_plan, slots_map, limit):
+    over = []
+    print("peak pages of one input (worst fragment length in parentheses)")
+    header = ["slot"]
+    for rotation in ROTATIONS:
+        for order in ORDERS:
+            header.append("%s:%s" % (rotation, order_name(order)))
+    print(" ".join("%-12s" % item for item in header))
+    for slot in sorted(results):
+        peaks, drained = results[slot]
+        row = ["%-12d" % slot]
+        for rotation in ROTATIONS:
+            for order in ORDERS:
+                if (rotation == "plan" and slot not in slots_plan) or (rotation == "map" and slot not in slots_map):
+                    row.append("%-12s" % "-")
+                    continue
+                values = peaks[keys[(order, rotation)]]
+                worst = int(values.max())
+                row.append("%-12s" % ("%d (%d)" % (worst, int(lengths[values.argmax()]))))
+                if rotation == "map" and worst > limit:
+                    over.append((slot, order_name(order), worst))
+        if not drained:
+            row.append("not drained")
+        print(" ".join(row))
+    return over
+
+
+def print_summary(keys, results, lengths, slots_plan, slots_map):
+    print()
+    print("summary over slot lengths")
+    for rotation, slots in (("plan", slots_plan), ("map", slots_map)):
+        for order in ORDERS:
+            key = keys[(order, rotation)]
+            worst = max((int(results[slot][0][key].max()), slot) for slot in slots if slot in results)
+            print("%-5s %s: at most %d pages (first reached at slot %d)" % (rotation, order_name(order), worst[0], worst[1]))
+
+
+def print_classes():
+    print()
+    print("equivalence of the 24 map permutations")
+    for rotation in ROTATIONS:
+        groups = {}
+        for order in itertools.permutations(range(4)):
+            groups.setdefault(residue_class(residues(order, rotation)), []).append(order_name(order))
+        for key, members in sorted(groups.items()):
+            print("%-5s class %s: %s" % (rotation, " ".join(order_name(item) for item in key), " ".join(members)))
+
+
+def unspread_report(slots, lengths, timeframes):
+    print()
+    print("map 0,0,1,1 over %d timeframes, fragments back to back" % timeframes)
+    print("%-6s %-8s %-12s %-12s %-14s" % ("slot", "length", "peak words", "peak pages", "growth/4 tf"))
+    for slot in slots:
+        for length in lengths:
+            pages, words, _ = simulate(length, slot, (0, 0, 1, 1), "map", 0, timeframes)
+            half_pages, half_words, _ = simulate(length, slot, (0, 0, 1, 1), "map", 0, timeframes // 2)
+            growth = (words - half_words) / (timeframes // 8)
+            print("%-6d %-8d %-12d %-12d %-14.1f" % (slot, length, words, pages, growth))
+
+
+def largest_unspread(slot, timeframes, limit):
+    low, high = 2, MAX_LENGTH
+    if simulate(high, slot, (0, 0, 1, 1), "map", 0, timeframes)[0] <= limit:
+        return high
+    while high - low > 1:
+        middle = (low + high) // 2
+        if simulate(middle, slot, (0, 0, 1, 1), "map", 0, timeframes)[0] <= limit:
+            low = middle
+        else:
+            high = middle
+    return low
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Marialite-TS reference model")
+    parser.add_argument("--sweep", action="store_true", help="full sweep of fragment lengths, map orders and slot lengths")
+    parser.add_argument("--check", action="store_true", help="frame self test, cross check and a reduced sweep")
+    parser.add_argument("--pages", type=int, default=PAGES, help="pages of one input")
+    parser.add_argument("--phases", type=int, default=2, help="sub-cycle phases of the timeframe start")
+    parser.add_argument("--workers", type=int, default=2)
+    arguments = parser.parse_args()
+    if not (arguments.sweep or arguments.check):
+        parser.error("give --sweep or --check")
+
+    began = time.time()
+    failed = False
+
+    failures = frame_self_test()
+    for failure in failures:
+        print("frame test: %s" % failure)
+    print("frame self test: %s" % ("FAIL" if failures else "pass"))
+    failed = failed or bool(failures)
+
+    cases = [
+        (768, 16, (0, 1, 2, 3), "plan", 12345678),
+        (700, 37, (0, 2, 1, 3), "plan", 2 * UNITS + 777),
+        (33, 64, (0, 3, 1, 2), "map", 5 * UNITS // 3),
+        (500, 129, (0, 1, 3, 2), "map", 91 * UNITS + 5),
+        (768, 256, (0, 3, 2, 1), "plan", 613 * UNITS + 29),
+        (415, 256, (0, 2, 3, 1), "map", 401 * UNITS),
+    ]
+    failures = cross_check(cases)
+    for failure in failures:
+        print("cross check: %s" % failure)
+    print("cross check against cycle simulation, %d cases: %s" % (len(cases), "FAIL" if failures else "pass"))
+    failed = failed or bool(failures)
+
+    if arguments.check:
+        lengths = numpy.array(sorted(set([2, 3, 32, 33, 64, 65, 100, 200, 300, 400, 500, 600, 700] + list(range(736, 769)))))
+        slots_plan = []
+        slots_map = [16, 32, 64, 128, 160, 200, 255, 256]
+        steps = 1
+    else:
+        lengths = numpy.arange(2, MAX_LENGTH + 1)
+        slots_plan = SLOTS_PLAN
+        slots_map = SLOTS_ALL
+        steps = arguments.phases
+
+    keys, results = sweep(slots_plan, slots_map, lengths, steps, arguments.workers)
+    print()
+    print("fragment lengths %d to %d (%d values), %d sub-cycle phases, page limit %d" % (lengths[0], lengths[-1], lengths.size, steps, arguments.pages))
+    over = print_sweep(keys, results, lengths, slots_plan, slots_map, arguments.pages)
+    print_summary(keys, results, lengths, slots_plan, slots_map)
+    if any(not drained for _, drained in results.values()):
+        print("some queue was not read out before its next fragment, so the fast form does not hold there")
+        failed = True
+    for slot, order, worst in over:
+        print("over the limit: slot %d order %s needs %d pages" % (slot, order, worst))
+    failed = failed or bool(over)
+
+    if arguments.sweep:
+        print_classes()
+        unspread_report(SLOTS_MAIN, [768], 64)
+        print()
+        print("largest fragment that map 0,0,1,1 carries in %d pages over 64 timeframes" % arguments.pages)
+        for slot in SLOTS_MAIN:
+            print("slot %d: %d words" % (slot, largest_unspread(slot, 64, arguments.pages)))
+
+    print()
+    print("runtime %.1f s" % (time.time() - began))
+    print("RESULT %s" % ("FAIL" if failed else "PASS"))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
