@@ -130,7 +130,8 @@ Deskew
 A lane takes part in deskew while it is enabled (``LANE_ENABLE``) and out of reset.
 A marker at the head of such a lane is held there.
 A deskew round starts when the first marker is held.
-It ends when every taking-part lane holds a marker, or 12 core cycles (``DEPTH/2`` words at 80 MHz) after it started, whichever comes first.
+It ends when every taking-part lane holds a marker, or 13 core cycles after it started, whichever comes first.
+The round length is (``DEPTH``/2 + 1) lane words at 80 MHz, rounded up to whole core cycles, because markers that are ``DEPTH``/2 words apart at the pins can reach the head registers up to ``DEPTH``/2 + 1 lane periods apart.
 
 At the end of a round every held marker is consumed.
 The aligned number is the number that most held lanes carry.
@@ -211,7 +212,7 @@ Every word that is read from a queue reaches the output, whatever ``tx<n>_ready`
 Throughput and latency, with ``tx<n>_ready`` high:
 
 - the first word of a slot is at the output pin (``tx<n>_valid`` high) within 6 core cycles after the slot boundary, when its queue holds data at the boundary,
-- the output moves one word per core cycle while its queue holds data, except for the descriptor and CRC words and two cycles after each fragment end,
+- the output moves one word per core cycle while its queue holds data, except for two cycles after each fragment end, which carry that frame's descriptor and CRC,
 - the read stops when fewer than three cycles of the slot remain.
 
 Register port
@@ -353,4 +354,5 @@ A lane reset alone stops its lane's writes and keeps the write pointer.
 In the core it acts as a synchronous flush through a two-flop synchronizer.
 The flush empties the lane's buffer, closes its open fragment as truncated and drops the lane from deskew until it shows a marker newer than the last released number.
 The lane takes words again from the third rising edge of ``rx<n>_clk`` after ``rx<n>_rst_n`` rises.
+``rx<n>_rst_n`` must stay low for at least eight cycles of a running ``rx<n>_clk`` (100 ns), so that the core sees the flush.
 No core flop is cleared asynchronously by a lane reset.

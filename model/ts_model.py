@@ -23,10 +23,10 @@ END_GAP = 2
 POLYNOMIAL = 0xEDB88320
 
 SLOTS_MAIN = [16, 32, 64, 128, 256]
-SLOTS_PLAN = [16, 32, 64, 128] + list(range(129, 257))
+SLOTS_FIXED = [16, 32, 64, 128] + list(range(129, 257))
 SLOTS_ALL = list(range(16, 257))
 ORDERS = [(0, 1, 2, 3), (0, 1, 3, 2), (0, 2, 1, 3), (0, 2, 3, 1), (0, 3, 1, 2), (0, 3, 2, 1)]
-ROTATIONS = ["plan", "map"]
+ROTATIONS = ["fixed", "map"]
 
 
 def ceil_div(numerator, denominator):
@@ -153,7 +153,8 @@ def frame_self_test():
             failures.append("inner frame of a %d-word fragment flagged last" % length)
         for item in frames:
             flags = [(start, end) for _, start, end in item]
-            if flags[0] != (True, False) or flags[-1] != (False, True) or any(flags[1:-1]) and any(any(pair) for pair in flags[1:-1]):
+            inner = [(False, False)] * (len(flags) - 2)
+            if flags != [(True, False)] + inner + [(False, True)]:
                 failures.append("start or end flag misplaced in a %d-word fragment" % length)
                 break
 
@@ -176,7 +177,7 @@ def frame_self_test():
     return failures
 
 
-# queue occupancy, fast form
+# queue occupancy, closed form
 
 def write_count(fraction, times, lengths):
     numerator = numpy.asarray(times, dtype=numpy.int64) * UNITS - fraction
@@ -237,7 +238,7 @@ def window_tables(slot, fraction, lengths):
 
 def residues(order, rotation, input_index=0):
     spread = sorted(order) == [0, 1, 2, 3]
-    if rotation == "plan" or not spread:
+    if rotation == "fixed" or not spread:
         return [(input_index - order[k]) % 4 for k in range(4)]
     return [(input_index - k) % 4 for k in range(4)]
 
@@ -276,16 +277,16 @@ def slot_peaks(job):
     return slot, peaks, drained
 
 
-def sweep(slots_plan, slots_map, lengths, steps, workers):
+def sweep(slots_fixed, slots_map, lengths, steps, workers):
     fractions = [UNITS * step // steps for step in range(steps)]
     keys = {}
     for order, rotation in itertools.product(ORDERS, ROTATIONS):
         keys[(order, rotation)] = residue_class(residues(order, rotation))
     jobs = []
-    for slot in sorted(set(slots_plan) | set(slots_map)):
+    for slot in sorted(set(slots_fixed) | set(slots_map)):
         wanted = set()
         for (order, rotation), key in keys.items():
-            if (rotation == "plan" and slot in slots_plan) or (rotation == "map" and slot in slots_map):
+            if (rotation == "fixed" and slot in slots_fixed) or (rotation == "map" and slot in slots_map):
                 wanted.add(key)
         jobs.append((slot, fractions, sorted(wanted), lengths))
     jobs.sort(key=lambda job: -job[0])
@@ -342,7 +343,7 @@ def simulate(length, slot, order, rotation, start, timeframes, input_index=0):
         # read issue
         rotation_step = (moment // slot) % 4
         position = moment % slot
-        if rotation == "plan":
+        if rotation == "fixed":
             queue = queues[(input_index - rotation_step) % 4]
         else:
             queue = queues[service[(input_index - rotation_step) % 4]]
@@ -387,8 +388,35 @@ def cross_check(cases):
                     total += int(table[(whole - behind - residue * slot) % period, 0, page])
                 fast.append(total)
             if fast != expected:
-                failures.append("case %s timeframe %d: fast %s, cycle %s" % ((length, slot, order, rotation), number, fast, expected))
+                failures.append("case %s timeframe %d: closed form %s, cycle %s" % ((length, slot, order, rotation), number, fast, expected))
     return failures
+
+
+def witness(slot, length, order, rotation, steps):
+    lengths = numpy.array([length])
+    values = residues(order, rotation)
+    period = 4 * slot
+    phases = numpy.arange(period)
+    best = (-1, None)
+    for step in range(steps):
+        fraction = UNITS * step // steps
+        tables, _ = window_tables(slot, fraction, lengths)
+        for first in range(4):
+            total = numpy.zeros((period, MAX_PAGES), numpy.int16)
+            for back, (behind, held) in enumerate(tables):
+                total += held[(phases - behind - values[(first - back) % 4] * slot) % period, 0]
+            total[:, (length + PAGE_WORDS - 1) // PAGE_WORDS:] = -1
+            whole, page = numpy.unravel_index(int(total.argmax()), total.shape)
+            if total[whole, page] > best[0]:
+                best = (int(total[whole, page]), (fraction, int(whole), first))
+    peak, (fraction, whole, first) = best
+
+    # replay that phase cycle by cycle from an empty input
+    number = 4 + first
+    target = (whole + 100 * period) * UNITS + fraction
+    start = target - number * PERIOD_UNITS
+    replayed, _, _ = simulate(length, slot, order, rotation, start, number + 2)
+    return peak, replayed
 
 
 # reports
@@ -397,7 +425,7 @@ def order_name(order):
     return "".join(str(value) for value in order)
 
 
-def print_sweep(keys, results, lengths, slots_plan, slots_map, limit):
+def print_sweep(keys, results, lengths, slots_fixed, slots_map, limit):
     over = []
     print("peak pages of one input (worst fragment length in parentheses)")
     header = ["slot"]
@@ -410,7 +438,7 @@ def print_sweep(keys, results, lengths, slots_plan, slots_map, limit):
         row = ["%-12d" % slot]
         for rotation in ROTATIONS:
             for order in ORDERS:
-                if (rotation == "plan" and slot not in slots_plan) or (rotation == "map" and slot not in slots_map):
+                if (rotation == "fixed" and slot not in slots_fixed) or (rotation == "map" and slot not in slots_map):
                     row.append("%-12s" % "-")
                     continue
                 values = peaks[keys[(order, rotation)]]
@@ -424,14 +452,38 @@ def print_sweep(keys, results, lengths, slots_plan, slots_map, limit):
     return over
 
 
-def print_summary(keys, results, lengths, slots_plan, slots_map):
+def print_compact(keys, results, lengths, slots_fixed, slots_map):
+    print()
+    print("peak pages by slot range (fixed rotation by class, then map-order rotation)")
+    names = [("fixed", (0, 1, 2, 3)), ("fixed", (0, 1, 3, 2)), ("fixed", (0, 3, 2, 1)), ("map", (0, 1, 2, 3))]
+    print("%-10s %-9s %-9s %-9s %-9s" % ("slots", "fixed 0123", "fixed 0132", "fixed 0321", "map all"))
+    rows = []
+    for slot in sorted(results):
+        row = []
+        for rotation, order in names:
+            if (rotation == "fixed" and slot in slots_fixed) or (rotation == "map" and slot in slots_map):
+                row.append("%d" % results[slot][0][keys[(order, rotation)]].max())
+            else:
+                row.append("-")
+        if rows and rows[-1][2] == row and rows[-1][1] == slot - 1:
+            rows[-1][1] = slot
+        else:
+            rows.append([slot, slot, row])
+    for first, last, row in rows:
+        span = "%d" % first if first == last else "%d-%d" % (first, last)
+        print("%-10s %-9s %-9s %-9s %-9s" % tuple([span] + row))
+
+
+def print_summary(keys, results, lengths, slots_fixed, slots_map):
     print()
     print("summary over slot lengths")
-    for rotation, slots in (("plan", slots_plan), ("map", slots_map)):
+    for rotation, slots in (("fixed", slots_fixed), ("map", slots_map)):
+        if not slots:
+            continue
         for order in ORDERS:
             key = keys[(order, rotation)]
-            worst = max((int(results[slot][0][key].max()), slot) for slot in slots if slot in results)
-            print("%-5s %s: at most %d pages (first reached at slot %d)" % (rotation, order_name(order), worst[0], worst[1]))
+            worst = max((int(results[slot][0][key].max()), -slot) for slot in slots if slot in results)
+            print("%-5s %s: at most %d pages, first reached at slot %d" % (rotation, order_name(order), worst[0], -worst[1]))
 
 
 def print_classes():
@@ -445,16 +497,14 @@ def print_classes():
             print("%-5s class %s: %s" % (rotation, " ".join(order_name(item) for item in key), " ".join(members)))
 
 
-def unspread_report(slots, lengths, timeframes):
+def unspread_report(slots, limit):
     print()
-    print("map 0,0,1,1 over %d timeframes, fragments back to back" % timeframes)
-    print("%-6s %-8s %-12s %-12s %-14s" % ("slot", "length", "peak words", "peak pages", "growth/4 tf"))
+    print("map 0,0,1,1 with 768-word fragments, one input, unlimited storage")
+    print("%-6s %-14s %-14s %-14s %-16s %-14s" % ("slot", "words at 4 tf", "words at 16 tf", "words at 64 tf", "growth per 4 tf", "longest in %d pages" % limit))
     for slot in slots:
-        for length in lengths:
-            pages, words, _ = simulate(length, slot, (0, 0, 1, 1), "map", 0, timeframes)
-            half_pages, half_words, _ = simulate(length, slot, (0, 0, 1, 1), "map", 0, timeframes // 2)
-            growth = (words - half_words) / (timeframes // 8)
-            print("%-6d %-8d %-12d %-12d %-14.1f" % (slot, length, words, pages, growth))
+        words = [simulate(MAX_LENGTH, slot, (0, 0, 1, 1), "map", 0, count)[1] for count in (4, 16, 64)]
+        growth = (words[2] - words[1]) / 12.0
+        print("%-6d %-14d %-14d %-14d %-16.0f %-14d" % (slot, words[0], words[1], words[2], growth, largest_unspread(slot, 64, limit)))
 
 
 def largest_unspread(slot, timeframes, limit):
@@ -475,7 +525,7 @@ def main():
     parser.add_argument("--sweep", action="store_true", help="full sweep of fragment lengths, map orders and slot lengths")
     parser.add_argument("--check", action="store_true", help="frame self test, cross check and a reduced sweep")
     parser.add_argument("--pages", type=int, default=PAGES, help="pages of one input")
-    parser.add_argument("--phases", type=int, default=2, help="sub-cycle phases of the timeframe start")
+    parser.add_argument("--phases", type=int, default=4, help="sub-cycle phases of the timeframe start")
     parser.add_argument("--workers", type=int, default=2)
     arguments = parser.parse_args()
     if not (arguments.sweep or arguments.check):
@@ -491,11 +541,11 @@ def main():
     failed = failed or bool(failures)
 
     cases = [
-        (768, 16, (0, 1, 2, 3), "plan", 12345678),
-        (700, 37, (0, 2, 1, 3), "plan", 2 * UNITS + 777),
+        (768, 16, (0, 1, 2, 3), "fixed", 12345678),
+        (700, 37, (0, 2, 1, 3), "fixed", 2 * UNITS + 777),
         (33, 64, (0, 3, 1, 2), "map", 5 * UNITS // 3),
         (500, 129, (0, 1, 3, 2), "map", 91 * UNITS + 5),
-        (768, 256, (0, 3, 2, 1), "plan", 613 * UNITS + 29),
+        (768, 256, (0, 3, 2, 1), "fixed", 613 * UNITS + 29),
         (415, 256, (0, 2, 3, 1), "map", 401 * UNITS),
     ]
     failures = cross_check(cases)
@@ -505,35 +555,61 @@ def main():
     failed = failed or bool(failures)
 
     if arguments.check:
-        lengths = numpy.array(sorted(set([2, 3, 32, 33, 64, 65, 100, 200, 300, 400, 500, 600, 700] + list(range(736, 769)))))
-        slots_plan = []
-        slots_map = [16, 32, 64, 128, 160, 200, 255, 256]
+        lengths = numpy.arange(2, MAX_LENGTH + 1)
+        slots_fixed = []
+        slots_map = [16, 32, 64, 128, 160, 192, 224, 255, 256]
         steps = 1
     else:
         lengths = numpy.arange(2, MAX_LENGTH + 1)
-        slots_plan = SLOTS_PLAN
+        slots_fixed = SLOTS_FIXED
         slots_map = SLOTS_ALL
         steps = arguments.phases
 
-    keys, results = sweep(slots_plan, slots_map, lengths, steps, arguments.workers)
+    keys, results = sweep(slots_fixed, slots_map, lengths, steps, arguments.workers)
     print()
     print("fragment lengths %d to %d (%d values), %d sub-cycle phases, page limit %d" % (lengths[0], lengths[-1], lengths.size, steps, arguments.pages))
-    over = print_sweep(keys, results, lengths, slots_plan, slots_map, arguments.pages)
-    print_summary(keys, results, lengths, slots_plan, slots_map)
+    over = print_sweep(keys, results, lengths, slots_fixed, slots_map, arguments.pages)
+    print_compact(keys, results, lengths, slots_fixed, slots_map)
+    print_summary(keys, results, lengths, slots_fixed, slots_map)
     if any(not drained for _, drained in results.values()):
-        print("some queue was not read out before its next fragment, so the fast form does not hold there")
+        print("some queue was not read out before its next fragment, so the closed form does not hold there")
         failed = True
     for slot, order, worst in over:
         print("over the limit: slot %d order %s needs %d pages" % (slot, order, worst))
     failed = failed or bool(over)
 
     if arguments.sweep:
-        print_classes()
-        unspread_report(SLOTS_MAIN, [768], 64)
         print()
-        print("largest fragment that map 0,0,1,1 carries in %d pages over 64 timeframes" % arguments.pages)
+        print("worst cases replayed cycle by cycle")
         for slot in SLOTS_MAIN:
-            print("slot %d: %d words" % (slot, largest_unspread(slot, 64, arguments.pages)))
+            for rotation in ROTATIONS:
+                for order in ORDERS[:1] + ORDERS[1:2] + ORDERS[5:]:
+                    values = results[slot][0][keys[(order, rotation)]]
+                    length = int(lengths[values.argmax()])
+                    peak, replayed = witness(slot, length, order, rotation, steps)
+                    print("slot %d %s %s length %d: closed form %d, cycle %d" % (slot, rotation, order_name(order), length, peak, replayed))
+                    if peak != replayed or peak != int(values.max()):
+                        failed = True
+        print()
+        print("all 24 permutations at the worst length, replayed cycle by cycle")
+        for slot in SLOTS_MAIN:
+            for rotation in ROTATIONS:
+                found = {}
+                for order in itertools.permutations(range(4)):
+                    key = residue_class(residues(order, rotation))
+                    length = int(lengths[results[slot][0][key].argmax()])
+                    peak, replayed = witness(slot, length, order, rotation, 1)
+                    found.setdefault(key, set()).add((peak, replayed))
+                    if peak != replayed:
+                        failed = True
+                summary = []
+                for key in sorted(found):
+                    summary.append("/".join("%d" % peak for peak, _ in sorted(found[key])))
+                    if len(found[key]) != 1:
+                        failed = True
+                print("slot %d %s: %s" % (slot, rotation, ", ".join(summary)))
+        print_classes()
+        unspread_report(SLOTS_MAIN, arguments.pages)
 
     print()
     print("runtime %.1f s" % (time.time() - began))

@@ -1,0 +1,624 @@
+Marialite-TS Specification
+==========================
+
+Marialite-TS is the four-lane timeframe traffic shaper of the detector readout switch.
+It takes four receive lanes from the neighbouring receive PHY, aligns them on timeframe markers, checks the CRC-32 of each fragment, stores the words in sixteen virtual output queues and sends them through a rotating crossbar to four output streams, so that no output ever receives from two inputs at once.
+The chip holds four copies, one for each group of four front-end links.
+
+The block is one flat design, ``marialite_ts``, in IHP SG13G2 at a 115 MHz core clock.
+It contains about 31,000 standard cells and eight two-port 512x32 SRAMs.
+Ports, lane format, frame format and registers are given in the Interface document, which is the reference for behaviour at the pins.
+
+Design overview
+---------------
+
+Each lane delivers 32-bit words with four flags on its own recovered clock.
+Skip words are dropped as they are written into the lane's elastic buffer, which crosses into ``core_clk``.
+The deskew stage holds every lane on its timeframe marker until the lanes agree on a timeframe number, and then releases them together with the destination ``map[N mod 16]``.
+From then on each lane runs alone until its fragment closes.
+
+Each input writes its fragment into queue (input, destination) while the CRC of the fragment is checked.
+The four queues of an input share that input's two SRAMs as 32 pages of 32 words.
+Page links, page metadata and queue pointers are flops.
+
+A slot counter divides time into slots of 16 to 256 core cycles.
+In every slot each output reads exactly one input and each input serves exactly one of its queues, and the assignment rotates by one at every slot boundary.
+Each output sends one frame for every stretch of one fragment that it reads in a slot, and closes the frame with a descriptor and a CRC-32 before the slot ends.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 34 8 12 46
+
+   * - Module
+     - Copies
+     - Cells (estimate)
+     - Function
+   * - ``ts_lane_rx``, ``ts_elastic_buffer``
+     - 4
+     - 1,300
+     - Capture register, skip filter, buffer storage, Gray pointers and their synchronizers.
+   * - ``ts_deskew``
+     - 1
+     - 800
+     - Marker alignment, destination map lookup.
+   * - ``ts_crc_check``
+     - 4
+     - 600
+     - CRC-32 of each fragment as it is written.
+   * - ``ts_queue_manager``
+     - 4
+     - 2,000
+     - Free page bitmap, page links and metadata, four queues.
+   * - ``ts_bank_pair``
+     - 4
+     - 400
+     - Two SRAM wrappers with their port registers and read-data registers.
+   * - ``ts_slot_control``
+     - 1
+     - 500
+     - Slot counter, rotation, read issue and credits.
+   * - ``ts_crossbar``
+     - 1
+     - 1,500
+     - Read data from eight banks to four outputs in one cycle.
+   * - ``ts_output_stage``
+     - 4
+     - 1,200
+     - Skid buffer, descriptor, CRC-32, pin registers.
+   * - ``ts_regs``
+     - 1
+     - 5,500
+     - Register port, configuration and counters.
+   * - ``ts_sync``, ``ts_reset_sync``, ``ts_clock_gate``, ``ts_sram_2p512x32``
+     - many
+     - 700
+     - Synchronizer, reset synchronizer, clock gate and SRAM wrappers.
+
+The total is about 31,000 cells.
+Every module is in its own file.
+SRAMs, clock gates and synchronizers are used only through their wrappers.
+
+Traffic envelope
+----------------
+
+The throughput guarantee holds for the following traffic, which is what the experiment's timing system produces.
+
+Timeframes follow a common period of at least 768 words of the slowest lane clock.
+At 80 MHz less 100 ppm this is 9,601 ns, or 1,104.11 core cycles.
+Each lane sends at most one fragment of 2 to 768 words per timeframe and fills the rest of the period with skip words.
+A lane whose clock runs fast therefore sends more skip words, and its markers keep their place in absolute time.
+A 768-word fragment on the fastest lane (80 MHz plus 100 ppm) lasts 1,103.89 core cycles, so consecutive fragments of one lane never overlap.
+
+The map is spread when any four consecutive timeframes go to four different outputs.
+With sixteen entries this means that map[n + 4] = map[n] for every n and map[0] to map[3] are a permutation of the four outputs.
+
+For this traffic, every lane can run at one word per recovered-clock cycle without a lost word, at every slot length from 16 to 256 cycles and with every spread map.
+The margin is derived in Queue depth below.
+A map that is not spread is accepted, but its queues can overflow, and what is lost is counted.
+
+Function
+--------
+
+Lane receive and elastic buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane data and flags are captured in a register at the pins on ``rx<n>_clk``.
+A word flagged ``skip`` is not written.
+Every other word is written into the elastic buffer of ``DEPTH`` words (16 in this build), together with a loss flag that tells whether words were lost into a full buffer since the previous stored word.
+
+The write and read pointers count modulo 2 x ``DEPTH`` in a Gray code that changes exactly one bit per step, the wrap included.
+Each pointer crosses into the other domain through a two-flop synchronizer.
+The word at the buffer's head is held in a core-side head register.
+
+Deskew
+~~~~~~
+
+A lane that is enabled and out of reset takes part in deskew.
+A marker at the head of such a lane is held in its head register.
+A round starts when the first marker is held and ends when every taking-part lane holds a marker, or 13 core cycles later ((``DEPTH``/2 + 1) lane words at 80 MHz, rounded up; 12, 13 and 19 cycles at ``DEPTH`` 14, 16 and 24).
+
+At the end of the round every held marker is consumed.
+The lanes that carry the aligned number are released together, and the destination is looked up once for all of them.
+The aligned number is the one that most held lanes carry, and on a tie the older.
+Numbers are compared modulo 2^32 within half the range, so a wrapping number is handled like any other.
+The other held markers are discarded with their fragments and counted.
+A lane whose marker misses its round, or arrives after its timeframe was released, loses that fragment.
+The exact rules are in the Interface document, section Deskew.
+
+Queue write and CRC check
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A released fragment is written into queue (i, d) of its input i, where d is the destination of its timeframe.
+Every fragment starts on a fresh page.
+The CRC-32 is computed over the marker and payload as they are written and compared with the ``end`` word.
+A mismatch, a word flagged ``err`` or a lost word marks the fragment as bad in its page metadata.
+
+An open fragment is closed as truncated, and marked bad, in any of these cases:
+
+- a new marker arrives on its lane,
+- its lane is disabled,
+- its lane is reset,
+- its 769th word arrives without an ``end`` flag,
+- it needs a page and none is free.
+
+Closing on a new marker is what keeps one lost ``end`` flag from holding its queue open.
+The new marker then takes part in deskew as usual.
+The lane's later words up to the next marker are discarded and counted.
+
+Pages and queues
+~~~~~~~~~~~~~~~~
+
+Each input owns two SRAMs of 512 words, 32 pages of 32 words in all.
+Page p lies in SRAM p[4] at word address {p[3:0], offset}.
+The free pages of an input are a 32-bit bitmap, and the lowest free page is allocated.
+One allocation and one release can happen in the same cycle, and a page released in a cycle can be allocated from the next cycle on.
+
+Each page has a 5-bit link to the next page of its fragment and metadata that holds the fragment's end offset, whether the fragment closed in this page, and the error flag.
+Each queue has a head and a tail pointer.
+All of these are flops.
+
+Port A of each SRAM only writes and port B only reads.
+A word can be read from the cycle after it is written, so the two ports never address one word in the same cycle.
+
+A page whose words have all been read is freed when one of two things has happened:
+
+- the reader has moved on to the next page of the fragment, or
+- the fragment closed in this page and all its words have been read.
+
+A fully read page that is still the tail of an open fragment therefore stays allocated, because the writer still needs its link to the page that follows.
+
+When a fragment is closed without its ``end`` word, the closing is recorded in its metadata.
+The read side finishes the fragment when its head reaches the tail, frees the page and moves on to the next fragment of the queue.
+
+Slots and rotation
+~~~~~~~~~~~~~~~~~~
+
+The slot counter counts ``SLOT_LENGTH`` core cycles and advances the rotation s by one, modulo 4, at every boundary.
+A new length takes effect at a boundary.
+
+Let P be map[0] to map[3] when the map is spread, and 0, 1, 2, 3 otherwise.
+In slot s, output P[k] reads input (k + s) mod 4, for k = 0 to 3.
+
+Following the map's order gives every spread map the same service pattern.
+Timeframe N goes to output P[N mod 4], and the queue of input i that holds it is served in the slots where s = (i - N) mod 4.
+The queue that holds timeframe N + 1 is therefore always served one slot before the queue that holds timeframe N in each turn of the rotation, whatever the permutation.
+A fixed rotation (output j reads input (j + s) mod 4) gives the same pattern only when the map steps up by one output per timeframe, and needs up to 35 pages for other maps at long slots, as shown in Queue depth.
+
+Output frames
+~~~~~~~~~~~~~
+
+A frame consists of the words of one stretch of one fragment as they were received, then a descriptor, then a CRC word.
+The first word is flagged ``start`` and the CRC word ``end``.
+The CRC word holds the CRC-32 of the frame's data words and its descriptor.
+The CRC-32 is the IEEE 802.3 code with each word entered least significant byte first, so it equals ``zlib.crc32`` of the words packed little-endian.
+The descriptor fields are listed in the Interface document, section Output frames.
+
+The descriptor is built when the frame closes, so the last-piece and error flags are known.
+The error flag can only be set in the frame that carries the last piece.
+
+When a fragment is closed after all its queued words were already sent, its last piece has nothing to carry.
+The next slot of its queue then sends a frame of only the descriptor (flagged ``start``, last piece and error set, offset equal to the number of words already sent) and its CRC.
+This way every fragment ends with exactly one last piece, and a truncation is always reported.
+
+Read issue and credits
+~~~~~~~~~~~~~~~~~~~~~~
+
+In each slot, the read issue of an input reads the queue that the rotation assigns, one word per cycle while words are readable.
+The address of the slot's first read is prepared in the last cycle of the previous slot, so the boundary costs no cycle.
+
+The read issue leaves two cycles after every fragment end that it issues, in which the output sends the closing descriptor and CRC.
+It stops when fewer than three cycles of the slot remain, so the last frame of the slot closes inside it.
+The read part of a slot is therefore ``SLOT_LENGTH`` - 2 cycles.
+
+Each output has a ten-entry skid buffer ahead of its pin register, and the read issue holds one credit for each entry.
+A read takes one credit, which returns when its word leaves the skid buffer.
+The first read of every frame takes three credits, one for itself and two for the frame's descriptor and CRC, and the last two are held until the frame closes.
+Because the closing words are reserved when the frame opens, the read issue never needs to know in advance which read is a frame's last.
+A frame that closes on ``tx<n>_ready`` low therefore always finds room for its descriptor and CRC, and no word is lost.
+
+Pipeline
+--------
+
+.. list-table:: Pipeline stages
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Path
+     - Clock
+     - Registers in order
+   * - Lane write
+     - ``rx<n>_clk``
+     - capture register at the pins, skip filter, buffer write with the write pointer
+   * - Core write
+     - ``core_clk``
+     - head register, deskew decision, CRC update and page allocation, SRAM port A registers, SRAM write
+   * - Read
+     - ``core_clk``
+     - read address register, SRAM port B, bank read-data register, crossbar into the output register, frame and skid stage, pin register
+
+The read address register is loaded at the slot boundary, the SRAM samples it one cycle later, and the bank read-data register, output register, skid stage and pin register follow one cycle each.
+The first word of a slot is therefore at the pin five cycles after the boundary, within the limit of six.
+The read pipeline has no stage to spare.
+
+The crossbar is one cycle from each of the eight bank read-data registers to each of the four output registers.
+An input reads only one of its banks per cycle, so the bank select travels with the data.
+
+Resets
+------
+
+Each clock domain has its own active-low reset input.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n`` alone
+     - Asserted asynchronously and released through a reset synchronizer on ``core_clk``. It clears every core register, every queue and the configuration. Through a reset synchronizer in each lane domain it also clears each lane's capture register, write side and write pointer, so both halves of every buffer restart empty. While it is low, every ``tx<n>_valid`` and ``reg_ack`` is 0, and the register port takes no access.
+   * - ``rx<n>_rst_n`` alone
+     - Clears no flop. It is synchronized into ``rx<n>_clk`` as a synchronous write disable, so the lane stops writing and keeps its write pointer. It is synchronized into the core as a synchronous flush, which loads the read pointer from the synchronized write pointer, closes the lane's open fragment as truncated, and drops the lane from deskew until it shows a marker newer than the last released number. The other lanes, the queues and the outputs run on.
+   * - Both together
+     - The core reset governs. Both halves of the lane buffer restart empty, and the lane takes part in deskew from its first marker after both resets have ended.
+
+A lane reset must never clear a flop asynchronously.
+An asynchronous clear of the core half could hit the head register and read pointer in the cycle in which the deskew, CRC check and queue manager sample them, so a page could be lost or handed out twice.
+Keeping the write pointer across a lane reset lets the core flush to it without a second reset path.
+
+``rx<n>_rst_n`` must stay low for at least eight cycles of a running ``rx<n>_clk`` (100 ns).
+The write disable then takes effect within three lane cycles, and the flush lasts until every word written before it has reached the core and been discarded.
+
+The lane writes again from the third rising edge of ``rx<n>_clk`` after ``rx<n>_rst_n`` rises.
+The core flush ends within three core cycles (26 ns) of that rise, while the first new word can reach the core's synchronized write pointer no earlier than two lane cycles and one core cycle (34 ns) after it.
+A marker sent in the first cycle after a lane reset is therefore kept.
+
+Clocks and modes
+----------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 22 14 16 24 24
+
+   * - Clock
+     - Enters
+     - Period
+     - Setup / hold uncertainty
+     - Insertion / skew limit
+   * - ``core_clk``
+     - top edge
+     - 8.696 ns
+     - 0.26 / 0.05 ns
+     - 2.7 / 0.6 ns
+   * - ``rx0_clk`` to ``rx3_clk``
+     - notch edges
+     - 12.498 ns
+     - 0.38 / 0.05 ns
+     - 2.7 / 0.5 ns
+
+The lane clocks are timed at 80 MHz plus 100 ppm.
+The five clocks are asynchronous to each other.
+Mode ``func`` runs them as above, and mode ``shift`` runs all five at 50 ns with ``scan_en`` and ``test_mode`` at 1.
+Insertion and skew are measured over every sink of a clock, SRAM clock pins included.
+
+Every crossing between a lane and the core is a Gray-coded pointer or a synchronized level.
+Each bit of a Gray pointer bus must reach its first synchronizer flop within 4.0 ns of its launch flop, and all bits of one bus within 1.0 ns of each other.
+
+The register port is unclocked.
+``reg_req`` passes a two-flop synchronizer, and address, data and direction are sampled only after it.
+
+Lane budgets count from the clock edge at the pin.
+Output and ``tx<n>_ready`` budgets count from the mean arrival of ``core_clk`` at the block's registers, because the chip balances its tree to that mean insertion.
+
+Floorplan
+---------
+
+The outline is an L around the receive PHY.
+Its bounding box is about 1,980 um wide and 2,260 um tall, and the PHY's notch, 700 um wide and 1,100 um tall, takes its lower-left corner.
+The die is drawn as the L polygon if every stage and the sign-off accept it.
+Otherwise it is the bounding box with the notch blocked for placement and for every routing layer.
+In both cases the abstract shows the L.
+
+The SRAMs block Metal1 to Metal4, and signals cross them only horizontally on Metal5.
+They are therefore placed as one column, so that they are a wall to vertical traffic in one place only.
+The column runs from x = 1,060 to 1,746 um, 35 um from the top and bottom edges, and holds four bank pairs stacked from the top for inputs 0, 1, 2 and 3.
+In each pair the upper SRAM is placed R0 and the lower one MX, so both pin edges face a 100 um channel between them.
+The channel holds the SRAM port registers, the read-data registers, tie cells and hold cells.
+A pair is 539.5 um tall, so the four pairs leave about 10 um of halo between pairs.
+Each channel opens west to its input's queue manager and east to the crossbar, and the data flows from west to east.
+
+.. list-table:: Regions
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Logic
+     - Region
+   * - Lanes 0 and 1 (capture, buffers, synchronizers)
+     - Band above the notch's top edge, lane 0 to the left
+   * - Lanes 2 and 3
+     - Band right of the notch's right edge, lane 2 above
+   * - Deskew, slot control
+     - Inner corner of the L
+   * - Queue managers and CRC checks
+     - West mouths of their pairs' channels
+   * - Register port, configuration, counters
+     - Top left, under the register pins
+   * - Crossbar, output stages
+     - East strip between the column and the right edge
+
+.. list-table:: Pins
+   :header-rows: 1
+   :widths: 36 40 24
+
+   * - Pins
+     - Edge
+     - Layer
+   * - Lanes 0 and 1, each clock in the middle of its lane's pins
+     - Notch's top edge
+     - Metal2
+   * - Lanes 2 and 3, each clock in the middle of its lane's pins
+     - Notch's right edge
+     - Metal3
+   * - Outputs, ``tx0`` highest
+     - Middle of the right edge
+     - Metal3
+   * - ``core_clk`` above the column's west side, ``core_rst_n``, register port, test ports
+     - Top edge
+     - Metal2
+
+Signals use Metal1 to Metal5.
+
+Clock trees
+~~~~~~~~~~~
+
+The core tree runs a trunk down the column's west side and taps each channel at its west mouth.
+From there it reaches the SRAM clock pins, which lie about 357 um into each channel, and the channel registers.
+The east strip is fed over the SRAMs on Metal5.
+Each lane tree stays inside its lane's band and is kept shallow, because lane input hold allows only about 1.0 ns of insertion at the capture flops before delay cells are needed.
+
+Power grid
+~~~~~~~~~~
+
+The grid is Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps.
+The Metal5 straps also cross the SRAMs' vertical Metal4 supply pins and connect them.
+The TopMetal1 straps are the block's supply pins.
+TopMetal2 is left to the chip.
+Static IR drop is at most 3% on each rail, and this share is the block's part of the chip's budget.
+
+Test
+~~~~
+
+The block has full scan with twelve chains, eight in the core domain and one in each lane domain.
+Chains are stitched by location and never mix clocks, and no chain ends on a synchronizer's first stage.
+``scan_en`` drives the clock gates' test enable and ``test_mode`` holds the reset synchronizers' outputs inactive and the SRAMs disabled.
+Clock gates cover every register group with an enable: buffer words, page entries, queue pointers, counters, configuration, skid entries and read-data registers.
+
+Sizes and margins
+-----------------
+
+Elastic depth
+~~~~~~~~~~~~~
+
+While the deskew waits, the early lane's buffer holds the words that arrive behind its marker, which waits in the head register.
+These are up to ``DEPTH/2`` words of skew, plus the words written while the release travels around the pointer loop.
+
+.. list-table:: Pointer round trip
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - Stage
+     - Cycles
+     - Lane words
+   * - Write pointer register and two core synchronizer flops, with phase
+     - 3 core
+     - 2.09
+   * - Head register and release decision
+     - 2 core
+     - 1.39
+   * - Read pointer register and two lane synchronizer flops, with phase
+     - 3 lane
+     - 3.00
+   * - Total
+     -
+     - 6.48, counted as 7
+
+So ``DEPTH`` >= ``DEPTH/2`` + 7, which holds for ``DEPTH`` >= 14.
+``DEPTH`` takes even values from 14 to 24, and 16 leaves one word of margin.
+Each even step moves about 180 cells.
+The skew tolerance is ``DEPTH/2``, which is 8 words in this build.
+
+Queue depth
+~~~~~~~~~~~
+
+The reference model computes the peak number of pages held by one input for the traffic envelope above.
+It models the fastest lane (80 MHz plus 100 ppm), the core at 115 MHz, a timeframe period of 768 words of the slowest lane, one fragment per timeframe, a fresh page per fragment, pages freed as given in Pages and queues, reads one cycle after the write, and the read issue rules of Read issue and credits.
+Every fragment length from 2 to 768 is swept, with every phase of the timeframe against the slot rotation in steps of one core cycle and four sub-cycle phases.
+
+The 24 permutations fall into six cyclic orders, and the model uses the one that starts with output 0 for each.
+Under the fixed rotation, orders whose service slots differ only by a constant rotation step give equal results, which reduces the six orders to three classes: stepping up (0,1,2,3), stepping down (0,3,2,1), and the four others (0,1,3,2 and its class).
+Under the map-order rotation all six orders fall into one class, equal to stepping up under the fixed rotation.
+The model confirms both cycle by cycle on all 24 permutations at 16, 32, 64, 128 and 256 cycles.
+
+.. list-table:: Peak pages of one input at the main slot lengths
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Slot cycles
+     - Map-order, any spread map
+     - Fixed, 0,1,2,3
+     - Fixed, 0,1,3,2 class
+     - Fixed, 0,3,2,1
+   * - 16
+     - 30
+     - 30
+     - 30
+     - 30
+   * - 32
+     - 28
+     - 28
+     - 28
+     - 28
+   * - 64
+     - 27
+     - 27
+     - 28
+     - 28
+   * - 128
+     - 28
+     - 28
+     - 29
+     - 31
+   * - 256
+     - 29
+     - 29
+     - 33
+     - 33
+
+From 17 to 127 cycles the map-order rotation needs 26 to 30 pages, with 30 at 17 to 19 and at 98.
+From 128 to 256 cycles the results are below, where the fixed rotation's 0,1,2,3 column equals the map-order column.
+
+===========  =========  ==============  ==============
+Slot cycles  Map-order  Fixed, 0,1,3,2  Fixed, 0,3,2,1
+===========  =========  ==============  ==============
+128          28         29              31
+129          28         29              30
+130          28         30              30
+131 to 134   27         29              29
+135 to 138   28         29              29
+139 to 140   29         28              28
+141 to 142   29         29              28
+143 to 145   30         29              28
+146          30         30              28
+147          29         29              28
+148 to 151   30         30              28
+152 to 153   31         30              28
+154 to 155   31         30              29
+156          31         31              29
+157 to 158   32         31              29
+159 to 162   32         31              30
+163 to 164   30         30              29
+165 to 167   30         31              29
+168          31         31              29
+169 to 170   31         31              28
+171          30         31              28
+172 to 178   30         32              28
+179          29         31              28
+180          29         31              29
+181 to 183   29         32              29
+184 to 185   29         31              29
+186          29         31              30
+187 to 188   28         31              30
+189 to 191   28         32              30
+192 to 193   28         32              31
+194          29         32              31
+195 to 196   28         32              30
+197 to 200   28         32              31
+201          28         33              31
+202          29         33              31
+203 to 204   29         33              32
+205 to 206   29         32              32
+207 to 208   30         32              32
+209 to 210   30         32              33
+211          29         32              33
+212 to 213   30         32              33
+214 to 215   30         33              34
+216 to 217   30         32              34
+218 to 219   31         32              34
+220 to 222   31         32              35
+223 to 226   31         33              35
+227 to 228   29         32              34
+229 to 236   30         32              34
+237 to 241   29         32              34
+242          29         33              34
+243          28         33              34
+244 to 247   29         33              33
+248          28         33              33
+249 to 256   29         33              33
+===========  =========  ==============  ==============
+
+The map-order rotation keeps every spread map within the 32 pages at every slot length from 16 to 256.
+The margin is zero at 157 to 162 cycles, where 32 pages are needed, and at least one page elsewhere.
+The worst fragment length is 737 words in all but twelve of the 2,238 cases, because its last page holds a single word.
+The fixed rotation would need up to 33 pages for the four orders of the 0,1,3,2 class from 201 cycles on, and up to 35 for the stepping-down map at 220 to 226 cycles.
+
+A map that is not spread overloads its outputs.
+With the map 0, 0, 1, 1 and 768-word fragments, each input receives two fragments per four timeframes for each of two outputs that serve it a quarter of the time.
+The input then holds about 1,460 to 1,630 words after the first four timeframes, and the backlog grows by about 890 to 1,150 words every four timeframes after that, so no depth is enough.
+Over 64 timeframes such a map is carried without loss only for fragments of up to 485, 519, 536, 544 and 543 words at 16, 32, 64, 128 and 256-cycle slots, which is where two fragments per four timeframes still fit into one quarter of the read cycles.
+Longer fragments are truncated when no page is free, and the truncations are counted.
+
+Area and utilization
+~~~~~~~~~~~~~~~~~~~~
+
+The standard cells take about 0.71 mm2 and the eight SRAMs 1.205 mm2 (685.49 x 219.77 um each).
+At the starting utilization of 52%, standard cells and macros over the L-shaped core, the core is (0.71 + 1.205) / 0.52 = 3.68 mm2.
+The L outline is 1,980 x 2,260 less 700 x 1,100, or 3.70 mm2.
+The utilization fixes the outline at RTL freeze.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+All figures are at the slow corner with 5% derate.
+They are estimates until the first routed database, and the SRAM figures rest on the kit's SRAM timing model.
+
+.. list-table:: Budgets
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Path
+     - Budget
+     - Consequence
+   * - SRAM read to read-data register
+     - Access 6.56 to 6.86 ns, with derate, wire and setup, about 7.7 of 8.696 ns
+     - Read-data registers sit in the channel under the SRAM outputs.
+   * - Read-data register to output register (crossbar)
+     - About 2 mm of wire and two mux levels, about 3 ns of 8.696 ns
+     - One cycle, with output registers at the east strip's column side.
+   * - Gray pointer buses
+     - About 0.5 ns inside a lane band, against 4.0 ns and 1.0 ns of spread
+     - Synchronizers and pointer logic sit in the lane bands.
+   * - Lane input hold
+     - Data changes 1.0 ns after the clock at the pin
+     - About 1.0 ns of lane insertion at the capture flops before delay cells.
+   * - Output and ``tx<n>_ready``
+     - 4.3 ns output delay and 4.3 ns input delay from the mean clock arrival
+     - About 2.5 ns left for the pin registers, less their distance from the mean arrival.
+   * - SRAM input hold
+     - 0.85 ns on address, 1.03 ns on write data
+     - Delay cells, and SRAM clock pins advanced within the skew limit, which also helps the read path.
+
+Skid buffer
+~~~~~~~~~~~
+
+The credit loop from a read issue through the read pipeline to the skid buffer's output and back to the read issue takes six cycles, so six credits keep one word per cycle moving.
+An open frame holds two more for its descriptor and CRC.
+After a fragment end, the next frame of the same slot can open while the previous frame's descriptor and CRC are still in the skid buffer, and that takes two more.
+This gives the ten entries.
+
+Reference model
+---------------
+
+The reference model is ``model/ts_model.py``, written in Python with numpy.
+It holds the frame format (descriptor packing, CRC-32, splitting of a fragment into frames and their reassembly, the descriptor-only frame of a truncated fragment) and the queue occupancy of one input.
+
+The occupancy is computed in closed form per service window, because the four queues of an input do not interact as long as each is read out before its next fragment arrives.
+The model checks that condition for every case and fails where it does not hold.
+The closed form is checked against a cycle-by-cycle simulation of the same input on sample cases, and the worst case of every class at the main slot lengths is replayed cycle by cycle and must give the same peak.
+Clock ratios are held as exact integers, so both forms round in the same cycle.
+
+.. list-table:: Model runs
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Command
+     - Does
+   * - ``python3 model/ts_model.py --check``
+     - Frame self test, cross check, and a sweep of every fragment length over nine slot lengths under the map-order rotation. Exits non-zero when a test fails or a spread map needs more than ``--pages`` pages (32 by default). About 3 s.
+   * - ``python3 model/ts_model.py --sweep``
+     - Full sweep as in Queue depth, the cycle-by-cycle replays, the class check of all 24 permutations and the map 0, 0, 1, 1. About 5 minutes on two processes.
+   * - ``python3 model/ts_model.py --check --pages 28``
+     - Must exit non-zero, since 30 pages are needed at 16-cycle slots.
+
+The tables in Queue depth were made by: python3 model/ts_model.py --sweep
+
+Not modelled are the burst of up to ``DEPTH/2`` words with which an early lane leaves the deskew, the cycle of synchronizer jitter on each word's arrival, and the single write port, which can delay the first word of a fragment by a cycle when it meets the previous fragment's last word.
+Each of these moves a page allocation by a few cycles at most, which matters only where the margin is zero.

@@ -1,0 +1,68 @@
+module ts_crc_check (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        in_valid,
+  input  logic        in_first,
+  input  logic        in_last,
+  input  logic        in_err,
+  // a truncated fragment needs no action, the next marker restarts the sum
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic        in_abort,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [31:0] in_data,
+  output logic        bad,
+  output logic        event_crc_error,
+  output logic        event_decode_error
+);
+
+  localparam logic [31:0] POLYNOMIAL = 32'hEDB8_8320;
+
+  // one word, least significant bit first
+  function automatic logic [31:0] crc_word(input logic [31:0] state, input logic [31:0] data);
+    logic [31:0] value;
+    value = state ^ data;
+    for (int step = 0; step < 32; step++) begin
+      value = (value >> 1) ^ (value[0] ? POLYNOMIAL : 32'd0);
+    end
+    return value;
+  endfunction
+
+  // running sum
+  logic [31:0] sum_q;
+  logic        error_seen_q;
+  logic [31:0] sum_base;
+
+  assign sum_base = in_first ? 32'hFFFF_FFFF : sum_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_q <= 32'hFFFF_FFFF;
+      error_seen_q <= 1'b0;
+    end else if (in_valid) begin
+      sum_q <= crc_word(sum_base, in_data);
+      error_seen_q <= in_err | (error_seen_q & ~in_first);
+    end
+  end
+
+  // end word check
+  logic mismatch;
+  logic event_crc_error_q;
+  logic event_decode_error_q;
+
+  assign mismatch = in_data != ~sum_q;
+  assign bad = mismatch | error_seen_q | in_err;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_crc_error_q <= 1'b0;
+      event_decode_error_q <= 1'b0;
+    end else begin
+      event_crc_error_q <= in_valid & in_last & mismatch;
+      event_decode_error_q <= in_valid & in_err;
+    end
+  end
+
+  assign event_crc_error = event_crc_error_q;
+  assign event_decode_error = event_decode_error_q;
+
+endmodule
