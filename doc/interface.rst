@@ -160,7 +160,7 @@ It is closed as truncated, and marked bad, when any of the following happens whi
 - a page is needed and none is free (the word is discarded).
 
 After a truncation, the lane's words up to the next marker are discarded and counted in ``WORDS_DISCARDED``.
-A fragment whose marker finds no free page is discarded whole.
+A fragment whose marker finds no free page is discarded whole and counted once in ``TRUNCATED``; its words are not counted in ``WORDS_DISCARDED``.
 Every truncation is counted in ``TRUNCATED``.
 
 A page is freed when its words have all been read and the reader has moved on to the next page of its fragment, or when the fragment closed in that page has been sent completely.
@@ -171,6 +171,7 @@ Slots and rotation
 
 Time is divided into slots of ``SLOT_LENGTH`` core cycles (16 to 256).
 At each slot boundary the rotation ``s`` advances by one, modulo 4.
+The first boundary comes two core cycles after the core reset synchronizer releases, and the first slot has rotation 0.
 Let P be map[0] to map[3] when the map is spread (map[k + 4] = map[k] for every k and map[0] to map[3] are four different outputs), and 0, 1, 2, 3 otherwise.
 In slot ``s``, output P[k] reads input (k + s) mod 4, for k = 0 to 3.
 Each input therefore serves exactly one of its queues per slot, and every output reads from exactly one input.
@@ -203,7 +204,8 @@ A frame grows while its queue receives words during the slot, and always closes 
    * - 15:0
      - Bits 15:0 of the fragment's timeframe number.
 
-When a fragment is closed after all its queued words were sent, the next slot of its queue sends a frame of only its descriptor (flagged ``start``, last piece and error set, offset equal to the number of words already sent) and its CRC.
+When a fragment is closed as truncated after all its queued words were read, and a frame of it is still open in the current slot, that frame closes with last piece and error set.
+Otherwise the next slot of its queue sends a frame of only its descriptor (flagged ``start``, last piece and error set, offset equal to the number of words already sent) and its CRC.
 
 ``tx<n>_valid`` may fall inside a frame while the queue is empty.
 While ``tx<n>_valid`` is high and ``tx<n>_ready`` is low, the output holds its word and flags.
@@ -213,7 +215,7 @@ Throughput and latency, with ``tx<n>_ready`` high:
 
 - the first word of a slot is at the output pin (``tx<n>_valid`` high) within 6 core cycles after the slot boundary, when its queue holds data at the boundary,
 - the output moves one word per core cycle while its queue holds data, except for two cycles after each fragment end, which carry that frame's descriptor and CRC,
-- the read stops when fewer than three cycles of the slot remain.
+- a slot's reads are issued from the last cycle of the previous slot up to the slot's fourth-last cycle, and an open frame is closed in the third-last cycle.
 
 Register port
 -------------
@@ -296,7 +298,7 @@ An unmapped address reads 0, and writes to it or to a read-only register are ign
      - Fragments released by deskew.
    * - 1
      - ``WORDS``
-     - Words written into a queue.
+     - Words written into a queue, the marker included.
    * - 2
      - ``CRC_ERRORS``
      - Fragments whose ``end`` word does not match their CRC.
@@ -332,7 +334,7 @@ Requests that meet
    * - ``MAP`` written in the cycle a release reads it
      - The release uses the old map.
    * - ``MAP`` written in mid-traffic
-     - Each fragment keeps the destination of its release. The rotation follows the new map from the next slot boundary.
+     - Each fragment keeps the destination of its release. The rotation takes the map in the second-last cycle of each slot, so a write made in the last two cycles of a slot reaches the rotation at the boundary after next.
    * - ``SLOT_LENGTH`` written near a boundary
      - The slot counter loads the length at each boundary. A write made in the last cycle of a slot takes effect at the boundary after next.
    * - ``LANE_ENABLE`` cleared in mid-fragment
