@@ -4,11 +4,8 @@ module ts_crc_check (
   input  logic        in_valid,
   input  logic        in_first,
   input  logic        in_last,
+  input  logic        scan_en,
   input  logic        in_err,
-  // a truncated fragment needs no action, the next marker restarts the sum
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic        in_abort,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [31:0] in_data,
   output logic        bad,
   output logic        event_crc_error,
@@ -32,13 +29,23 @@ module ts_crc_check (
   logic        error_seen_q;
   logic [31:0] sum_base;
 
+  logic        sum_clk;
+
   assign sum_base = in_first ? 32'hFFFF_FFFF : sum_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // a truncated fragment needs no action, the next marker restarts the sum
+  ts_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_q <= 32'hFFFF_FFFF;
       error_seen_q <= 1'b0;
-    end else if (in_valid) begin
+    end else begin
       sum_q <= crc_word(sum_base, in_data);
       error_seen_q <= in_err | (error_seen_q & ~in_first);
     end
