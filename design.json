@@ -34,12 +34,24 @@
   ],
   "bench": {
     "top": "marialite_ts_tb",
-    "files": ["tb/marialite_ts_tb.sv"],
+    "files": ["tb/ts_bench_pkg.sv", "tb/marialite_ts_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=spread16",
+      "+test=spread256",
+      "+test=deskew",
+      "+test=errors",
+      "+test=backpressure",
+      "+test=lane_reset",
+      "+test=core_reset",
+      "+test=registers",
+      "+test=unspread",
+      "+test=pages"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/ts_model.py",
