@@ -138,7 +138,9 @@ The aligned number is the number that most held lanes carry.
 On a tie the older number wins, where A is older than B when (B - A) mod 2^32 lies in 1 to 2^31 - 1.
 The lanes that carry the aligned number are released together with the destination ``map[N mod 16]``.
 The other held markers are discarded with their fragments, and each is counted in ``MARKERS_DISCARDED``.
-A marker whose number is not newer than the last released number is discarded in the same way when its round ends, so a lane whose marker arrives after its timeframe was released loses that fragment.
+A marker whose number is not newer than the last released number takes no part in the vote and is discarded in the same way when its round ends, so a lane whose marker arrives after its timeframe was released loses that fragment.
+A lane that rejoins after a lane reset, or after its ``LANE_ENABLE`` bit is set again, discards such stale markers at once and still takes part, so a round waits for its newer marker up to the round length.
+When no number is older than every other held number (numbers exactly 2^31 apart), nothing is released and every held marker is discarded and counted.
 
 After the release each lane runs alone until the fragment closes.
 A lane word that is not a marker and arrives while the lane has no open fragment is discarded and counted in ``WORDS_DISCARDED``.
@@ -162,6 +164,7 @@ It is closed as truncated, and marked bad, when any of the following happens whi
 After a truncation, the lane's words up to the next marker are discarded and counted in ``WORDS_DISCARDED``.
 A fragment whose marker finds no free page is discarded whole and counted once in ``TRUNCATED``; its words are not counted in ``WORDS_DISCARDED``.
 Every truncation is counted in ``TRUNCATED``.
+A truncated fragment adds nothing to ``CRC_ERRORS``.
 
 A page is freed when its words have all been read and the reader has moved on to the next page of its fragment, or when the fragment closed in that page has been sent completely.
 The free page count of each input can be read in ``FREE_PAGES``.
@@ -214,7 +217,7 @@ Every word that is read from a queue reaches the output, whatever ``tx<n>_ready`
 Throughput and latency, with ``tx<n>_ready`` high:
 
 - the first word of a slot is at the output pin (``tx<n>_valid`` high) within 6 core cycles after the slot boundary, when its queue holds data at the boundary,
-- the output moves one word per core cycle while its queue holds data, except for two cycles after each fragment end, which carry that frame's descriptor and CRC,
+- the output moves one word per core cycle while its queue holds data, except for two cycles after each fragment end, which carry that frame's descriptor and CRC, so the next frame's first word follows the last data word within three cycles,
 - a slot's reads are issued from the last cycle of the previous slot up to the slot's fourth-last cycle, and an open frame is closed in the third-last cycle.
 
 Register port
@@ -355,6 +358,8 @@ While ``core_rst_n`` is low, every ``tx<n>_valid`` and ``reg_ack`` is 0.
 A lane reset alone stops its lane's writes and keeps the write pointer.
 In the core it acts as a synchronous flush through a two-flop synchronizer.
 The flush empties the lane's buffer, closes its open fragment as truncated and drops the lane from deskew until it shows a marker newer than the last released number.
-The lane takes words again from the third rising edge of ``rx<n>_clk`` after ``rx<n>_rst_n`` rises.
+The lane takes words again from the third rising edge of ``rx<n>_clk`` after ``rx<n>_rst_n`` rises, or the fourth when the rise misses the synchronizer's setup time.
+Words held in the lane's buffer when the flush starts are dropped and not counted.
+After a core reset a lane takes words from the fifth rising edge of ``rx<n>_clk`` after the core reset is released in the core.
 ``rx<n>_rst_n`` must stay low for at least eight cycles of a running ``rx<n>_clk`` (100 ns), so that the core sees the flush.
 No core flop is cleared asynchronously by a lane reset.
