@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/1_synth.v"
+synth = "build/flow/results/1_2_yosys.v"
 odb = "build/flow/results/final.odb"
 gds = "build/flow/results/final.gds"
 
@@ -23,3 +23,35 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, and both test inputs are 0 in operation"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.u_buffer.wr_gray_q", "u_lane*.u_buffer.rd_gray_q"]
+reason = "Gray-coded pointers of the lane buffers, which change one bit a step"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane*.u_buffer.g_word[*].word_q"]
+reason = "buffer words, which the core reads only after the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.u_lane_reset_sync.q"]
+to = ["u_lane*.u_lane_state_sync.stage1_q"]
+reason = "lane reset state, which reaches the core through a plain two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_req"]
+reason = "request of the four-phase register port"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_write", "reg_addr", "reg_wdata"]
+reason = "held by the master until reg_ack rises and sampled only after the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rx*_rst_n", "u_core_reset.stage2_q"]
+modes = ["func"]
+reason = "resets asserted asynchronously and released through a synchronizer in each domain"

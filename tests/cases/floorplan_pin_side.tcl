@@ -1,0 +1,2 @@
+# expect: lane 2: port rx2_data[5] is not on the right_of_notch edge
+place_pin -pin_name {rx2_data[5]} -layer Metal2 -location {1500.24 2260} -pin_size {0.30 1.00}
