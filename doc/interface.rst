@@ -121,7 +121,7 @@ Timeframes follow a common period of at least 768 words of the slowest lane.
 Each lane sends at most one fragment per timeframe and skip words for the rest of the period.
 The block carries every word of this traffic when the timeframes are spread, which means that any four consecutive timeframes go to four different outputs.
 
-Each lane has an elastic buffer of ``DEPTH`` words (16 in this build).
+Each lane has an elastic buffer of ``DEPTH`` words (14 in this build, so the tolerated lane skew is 7 words).
 A word that arrives while the buffer is full is lost, and the next word that is stored carries a loss flag that marks its fragment as bad and is counted.
 
 Deskew
@@ -130,7 +130,7 @@ Deskew
 A lane takes part in deskew while it is enabled (``LANE_ENABLE``) and out of reset.
 A marker at the head of such a lane is held there.
 A deskew round starts when the first marker is held.
-It ends when every taking-part lane holds a marker, or 13 core cycles after it started, whichever comes first.
+It ends when every taking-part lane holds a marker, or 12 core cycles after it started (at ``DEPTH`` 14), whichever comes first.
 The round length is (``DEPTH``/2 + 1) lane words at 80 MHz, rounded up to whole core cycles, because markers that are ``DEPTH``/2 words apart at the pins can reach the head registers up to ``DEPTH``/2 + 1 lane periods apart.
 
 At the end of a round every held marker is consumed.

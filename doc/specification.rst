@@ -6,7 +6,7 @@ It takes four receive lanes from the neighbouring receive PHY, aligns them on ti
 The chip holds four copies, one for each group of four front-end links.
 
 The block is one flat design, ``marialite_ts``, in IHP SG13G2 at a 115 MHz core clock.
-It contains about 31,000 standard cells and eight two-port 512x32 SRAMs.
+It contains about 39,000 standard cells and eight two-port 512x32 SRAMs.
 Ports, lane format, frame format and registers are given in the Interface document, which is the reference for behaviour at the pins.
 
 Design overview
@@ -27,54 +27,68 @@ Each output sends one frame for every stretch of one fragment that it reads in a
 
 .. list-table:: Units
    :header-rows: 1
-   :widths: 34 8 12 46
+   :widths: 30 8 11 11 40
 
    * - Module
      - Copies
-     - Cells (estimate)
+     - Cells (plan)
+     - Cells (unit synthesis)
      - Function
    * - ``ts_lane_rx``, ``ts_elastic_buffer``
      - 4
      - 1,300
+     - 1,419
      - Capture register, skip filter, buffer storage, Gray pointers and their synchronizers.
    * - ``ts_deskew``
      - 1
      - 800
+     - 1,859
      - Marker alignment, destination map lookup.
    * - ``ts_crc_check``
      - 4
      - 600
+     - 462
      - CRC-32 of each fragment as it is written.
    * - ``ts_queue_manager``
      - 4
      - 2,000
+     - 2,202
      - Free page bitmap, page links and metadata, four queues.
    * - ``ts_bank_pair``
      - 4
      - 400
+     - 192
      - Two SRAM wrappers with their port registers and read-data registers.
    * - ``ts_slot_control``
      - 1
      - 500
+     - 318
      - Slot counter, rotation, read issue and credits.
    * - ``ts_crossbar``
      - 1
      - 1,500
+     - 1,274
      - Read data from eight banks to four outputs in one cycle.
    * - ``ts_output_stage``
      - 4
      - 1,200
+     - 1,497
      - Skid buffer, descriptor, CRC-32, pin registers.
    * - ``ts_regs``
      - 1
      - 5,500
+     - 6,289
      - Register port, configuration and counters.
    * - ``ts_sync``, ``ts_reset_sync``, ``ts_clock_gate``, ``ts_sram_2p512x32``
      - many
      - 700
+     - in the units above
      - Synchronizer, reset synchronizer, clock gate and SRAM wrappers.
 
-The total is about 31,000 cells.
+The plan put the total at about 31,000 cells.
+Unit synthesis (Yosys, before buffering, ``DEPTH`` 14) gives about 32,700 cells, and the flat synthesis of the whole block gives 38,700 logic cells and 8,100 buffers at ``DEPTH`` 14.
+The difference from the plan is mostly flip-flops: the block has 9,786 of them, among which 1,403 are counters and configuration, 644 per queue manager (links, metadata and pointers) and 501 per output stage (ten-entry skid buffer and descriptor state).
+The planned size is therefore corrected to about 39,000 logic cells, and the outline follows from it at the freeze of the RTL.
 Every module is in its own file.
 SRAMs, clock gates and synchronizers are used only through their wrappers.
 
@@ -104,7 +118,7 @@ Lane receive and elastic buffer
 
 The lane data and flags are captured in a register at the pins on ``rx<n>_clk``.
 A word flagged ``skip`` is not written.
-Every other word is written into the elastic buffer of ``DEPTH`` words (16 in this build), together with a loss flag that tells whether words were lost into a full buffer since the previous stored word.
+Every other word is written into the elastic buffer of ``DEPTH`` words (14 in this build), together with a loss flag that tells whether words were lost into a full buffer since the previous stored word.
 
 The write and read pointers count modulo 2 x ``DEPTH`` in a Gray code that changes exactly one bit per step, the wrap included.
 Each pointer crosses into the other domain through a two-flop synchronizer.
@@ -115,7 +129,7 @@ Deskew
 
 A lane that is enabled and out of reset takes part in deskew.
 A marker at the head of such a lane is held in its head register.
-A round starts when the first marker is held and ends when every taking-part lane holds a marker, or 13 core cycles later ((``DEPTH``/2 + 1) lane words at 80 MHz, rounded up; 12, 13 and 19 cycles at ``DEPTH`` 14, 16 and 24).
+A round starts when the first marker is held and ends when every taking-part lane holds a marker, or (``DEPTH``/2 + 1) lane words at 80 MHz later, rounded up to whole core cycles (12, 13 and 19 cycles at ``DEPTH`` 14, 16 and 24, so 12 in this build).
 
 At the end of the round every held marker is consumed.
 The lanes that carry the aligned number are released together, and the destination is looked up once for all of them.
@@ -422,9 +436,10 @@ These are up to ``DEPTH/2`` words of skew, plus the words written while the rele
      - 6.48, counted as 7
 
 So ``DEPTH`` >= ``DEPTH/2`` + 7, which holds for ``DEPTH`` >= 14.
-``DEPTH`` takes even values from 14 to 24, and 16 leaves one word of margin.
-Each even step moves about 180 cells.
-The skew tolerance is ``DEPTH/2``, which is 8 words in this build.
+``DEPTH`` takes even values from 14 to 24.
+At 14 the count leaves no spare word, but the stage count is rounded up from 6.48 words, and the unit simulations of the lane at 7 words of skew filled at most 12 of the 14 entries.
+Each even step moves about 700 cells at synthesis (46,831 cells at 14, 48,232 at 16 and 52,072 at 24), not the 180 first estimated, because every buffer word is 36 flops with its clock gate and the deskew and head paths widen with it.
+This build uses 14, the value nearest to the planned size, so the skew tolerance is ``DEPTH/2`` = 7 words.
 
 Queue depth
 ~~~~~~~~~~~

@@ -1,5 +1,5 @@
 module marialite_ts #(
-  parameter int DEPTH = 16
+  parameter int DEPTH = 14
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

@@ -21,6 +21,8 @@ module marialite_ts_tb;
   localparam int OVERFLOWS = 7;
 
   // lane words driven this many core cycles before a slot boundary are queued by then
+  // tolerated lane skew, DEPTH/2 words at DEPTH 14
+  localparam int SKEW_WORDS = 7;
   localparam int QUEUE_MARGIN = 48;
   localparam int FIRST_WORD_LIMIT = 6;
   localparam int FRAME_GAP_LIMIT = 4;
@@ -1419,7 +1421,7 @@ module marialite_ts_tb;
     start = $realtime + 1000.0;
     for (int n = 0; n < 66; n++)
       for (int lane = 0; lane < 4; lane++) begin
-        int skew [4] = '{0, 3, 5, 8};
+        int skew [4] = '{0, 3, 5, SKEW_WORDS};
         f = plan(lane, first + n, MAX_FRAGMENT, start + n * WORKLOAD_PERIOD_NS, skew[lane]);
         f.measure_open = n == 3;
         f.measure_close = n == 63;
@@ -1525,7 +1527,7 @@ module marialite_ts_tb;
 
     // number wrap, with lane 1 repeating an old number alone
     for (int lane = 0; lane < 4; lane++)
-      void'(plan(lane, number, random_range(64, 256), start + n * period, random_range(0, 8)));
+      void'(plan(lane, number, random_range(64, 256), start + n * period, random_range(0, SKEW_WORDS)));
     f = plan(1, number - 1, 20, start + n * period + 5000.0, 0);
     f.kind = EXPECT_DISCARD;
     number++;
@@ -1540,7 +1542,7 @@ module marialite_ts_tb;
     number++;
     n++;
     for (int lane = 0; lane < 4; lane++)
-      void'(plan(lane, number, random_range(2, 256), start + n * period, random_range(0, 8)));
+      void'(plan(lane, number, random_range(2, 256), start + n * period, random_range(0, SKEW_WORDS)));
     number++;
     n++;
 
@@ -1549,7 +1551,7 @@ module marialite_ts_tb;
     reg_write_task(ADDRESS_LANE_ENABLE, 32'h7);
     for (int k = 0; k < 2; k++) begin
       for (int lane = 0; lane < 3; lane++)
-        void'(plan(lane, number, random_range(64, 256), start + n * period, random_range(0, 8)));
+        void'(plan(lane, number, random_range(64, 256), start + n * period, random_range(0, SKEW_WORDS)));
       number++;
       n++;
     end
@@ -1558,7 +1560,7 @@ module marialite_ts_tb;
     reg_write_task(ADDRESS_LANE_ENABLE, 32'hF);
     for (int k = 0; k < 3; k++) begin
       for (int lane = 0; lane < 4; lane++)
-        void'(plan(lane, number, random_range(64, 256), start + n * period, random_range(0, 8)));
+        void'(plan(lane, number, random_range(64, 256), start + n * period, random_range(0, SKEW_WORDS)));
       number++;
       n++;
     end
@@ -1611,7 +1613,7 @@ module marialite_ts_tb;
     n++;
     for (int k = 0; k < 5; k++) begin
       for (int lane = 0; lane < 4; lane++)
-        void'(plan(lane, number, random_range(2, MAX_FRAGMENT), start + n * period, random_range(0, 8)));
+        void'(plan(lane, number, random_range(2, MAX_FRAGMENT), start + n * period, random_range(0, SKEW_WORDS)));
       number++;
       n++;
     end
@@ -1656,7 +1658,7 @@ module marialite_ts_tb;
     start = $realtime + 1000.0;
     for (int n = 0; n < 12; n++)
       for (int lane = 0; lane < 4; lane++)
-        void'(plan(lane, number + n, random_range(200, 700), start + n * WORKLOAD_PERIOD_NS, random_range(0, 8)));
+        void'(plan(lane, number + n, random_range(200, 700), start + n * WORKLOAD_PERIOD_NS, random_range(0, SKEW_WORDS)));
     sweep_period = 64;
     sweep_width = 24;
     sweep_step = 7;
@@ -1935,7 +1937,7 @@ module marialite_ts_tb;
     start = $realtime + 1000.0;
     for (int n = 0; n < 10; n++)
       for (int lane = 0; lane < 4; lane++)
-        void'(plan(lane, number + n, random_range(100, 300), start + n * WORKLOAD_PERIOD_NS, random_range(0, 8)));
+        void'(plan(lane, number + n, random_range(100, 300), start + n * WORKLOAD_PERIOD_NS, random_range(0, SKEW_WORDS)));
     wait_ns(start + 0.5 * WORKLOAD_PERIOD_NS);
     reg_write_task(ADDRESS_SLOT_LENGTH, 16);
     wait_ns(start + 1.5 * WORKLOAD_PERIOD_NS);
@@ -2002,7 +2004,7 @@ module marialite_ts_tb;
     start = $realtime + 1000.0;
     for (int n = 0; n < 4; n++)
       for (int lane = 0; lane < 4; lane++) begin
-        f = plan(lane, number + n, MAX_FRAGMENT, start + n * WORKLOAD_PERIOD_NS, random_range(0, 8));
+        f = plan(lane, number + n, MAX_FRAGMENT, start + n * WORKLOAD_PERIOD_NS, random_range(0, SKEW_WORDS));
         f.kind = EXPECT_LOSSY;
         f.exact_discard = 1'b1;
       end
