@@ -140,3 +140,12 @@ ci: bench model-check
 
 include flow/backend.mk
 include scripts/checks.mk
+
+# layout picture of a database, by default the placed one
+PICTURE_DB ?= $(RESULTS)/5_place.odb
+picture:
+	@mkdir -p build/picture
+	PICTURE_DB=$(PICTURE_DB) PICTURE_BOXES=build/picture/boxes.txt openroad -no_init -exit scripts/layout_boxes.tcl > build/picture/boxes.log 2>&1
+	$(PYTHON_EXE) scripts/layout_picture.py build/picture/boxes.txt build/picture/layout.png
+
+.PHONY: picture

@@ -1,0 +1,28 @@
+# writes the die outline, blockages, macros and standard cells of a database as boxes in um
+read_db $::env(PICTURE_DB)
+set block [ord::get_db_block]
+set out [open $::env(PICTURE_BOXES) w]
+
+proc um {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+set die [$block getDieArea]
+puts $out "die [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]"
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  puts $out "blockage [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]"
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set box [$inst getBBox]
+  if {[$master isBlock]} {
+    set kind macro
+  } elseif {[string match "sg13g2_fill*" [$master getName]] || [string match "sg13g2_decap*" [$master getName]]} {
+    continue
+  } else {
+    set kind cell
+  }
+  puts $out "$kind [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]"
+}
+close $out
