@@ -1525,6 +1525,15 @@ module marialite_ts_tb;
     number++;
     n++;
 
+    // two against two, the older number on lanes 2 and 3
+    for (int lane = 0; lane < 4; lane++) begin
+      f = plan(lane, lane < 2 ? number + 32'h10 : number, random_range(64, 256), start + n * period, lane == 0 ? 3 : 0);
+      if (lane < 2)
+        f.kind = EXPECT_DISCARD;
+    end
+    number++;
+    n++;
+
     // number wrap, with lane 1 repeating an old number alone
     for (int lane = 0; lane < 4; lane++)
       void'(plan(lane, number, random_range(64, 256), start + n * period, random_range(0, SKEW_WORDS)));
@@ -1611,9 +1620,13 @@ module marialite_ts_tb;
         void'(plan(lane, number, 300, start + n * period, random_range(0, 6)));
     number++;
     n++;
+    // three more CRC mismatches on every lane, so that each count passes 2
     for (int k = 0; k < 5; k++) begin
-      for (int lane = 0; lane < 4; lane++)
-        void'(plan(lane, number, random_range(2, MAX_FRAGMENT), start + n * period, random_range(0, SKEW_WORDS)));
+      for (int lane = 0; lane < 4; lane++) begin
+        f = plan(lane, number, random_range(2, MAX_FRAGMENT), start + n * period, random_range(0, SKEW_WORDS));
+        if (k < 3)
+          set_crc_bad(f);
+      end
       number++;
       n++;
     end
