@@ -15,5 +15,7 @@ Placement ended with 50,357 cells, of which 7,025 are buffers.
    tns max 0.000
 
 The 50% is the flow's own figure over the bounding box.
-Utilization over the L was not measured on this run.
+The floorplan check of the same commit, run by ``.ci/run`` in a clean checkout, measured 60.6% over the L (984,735 um2 of cells and 1,205,201 um2 of SRAMs over 3,615,314 um2), against the planned 52%.
+That run passed the keep-out, pin, macro and layer checks, and the negative cases of every own check failed as they must.
+The whole of ``.ci/run`` took 11 minutes.
 The layout picture ``layout_placed.png`` comes from this run's database.

@@ -19,7 +19,7 @@ The picture is the placed design of run r02 (standard cells blue, SRAMs orange, 
 | Mutants caught | 85% of 30, 70% of 20 control | 86.7%, 95% | r03 |
 | Placed setup slack, func, slow corner, ideal clocks, 5% derate | >= -0.43 ns | +0.093 ns, TNS 0 | r02 |
 | Standard cells | about 31,000 | 38,791 logic cells at floorplan, 47,015 with synthesis buffers | r02 |
-| Starting utilization over the L | 52% | about 61% after placement (open) | r01 |
+| Starting utilization over the L | 52% | 60.6% after placement (open) | r02 |
 | Gray bus delay and spread | 4.0 ns, 1.0 ns | 0.688 ns, 0.244 ns, placed with ideal clocks | r01 |
 | Clock insertion and skew | 2.7 ns, 0.6 / 0.5 ns | not measured: no clock tree yet | |
 | Static IR drop | 3% per rail | not measured | |
@@ -35,7 +35,7 @@ Closed: the specification, the interface and the review table (`doc/`), the refe
 Open, each listed in `signoff/pending`:
 
 - The design is not signed off. Scan stitching, clock trees, routing, the GDS and a full sign-off run are not done yet.
-- Utilization over the L is about 61% against the planned 52%, because the design has about 39,000 logic cells against the 31,000 planned. The outline is resized when the RTL is frozen.
+- Utilization over the L is 60.6% after placement against the planned 52%, because the design has about 39,000 logic cells against the 31,000 planned. The outline is resized when the RTL is frozen.
 - The locked limit `cells = 62000` is twice the planned size of the requirements.
 - The own scan-shift, clock-tree and Gray-bus reports cannot pass before the chains and trees exist.
 - Five mutants survive the bench (within the bars, but each still needs a better test): a deskew order compare (`ts_deskew.sv`, pair order), the SRAM write disable in test mode, the reset of one page's end flag, bit 1 of lane 1's `CRC_ERRORS` counter, and a redundant valid term of the queue manager's start condition.
