@@ -14,9 +14,9 @@ The picture is the placed design of run r02 (standard cells blue, SRAMs orange, 
 | --- | --- | --- | --- |
 | Lost words, workload at 256-cycle slots, lanes at +-100 ppm, 7 words of skew | 0 | 0 | r03 |
 | Lane load in the workload | >= 99% | 99.79% | r03 |
-| Bench runs, 40 s budget | 12 runs, 40 s | 11 runs pass, 35.5 s | r03 |
+| Bench runs, 40 s budget | 12 runs, 40 s | 11 runs pass, 31.4 s | r04 |
 | Line and branch coverage | 90% | 100% and 100% | r03 |
-| Mutants caught | 85% of 30, 70% of 20 control | 86.7%, 95% | r03 |
+| Mutants caught | 85% of 30, 70% of 20 control | 90%, 95% | r04 |
 | Placed setup slack, func, slow corner, ideal clocks, 5% derate | >= -0.43 ns | +0.093 ns, TNS 0 | r02 |
 | Standard cells | about 31,000 | 38,791 logic cells at floorplan, 47,015 with synthesis buffers | r02 |
 | Starting utilization over the L | 52% | 60.6% after placement (open) | r02 |
@@ -25,7 +25,7 @@ The picture is the placed design of run r02 (standard cells blue, SRAMs orange, 
 | Static IR drop | 3% per rail | not measured | |
 | Sign-off | SIGNOFF PASS in both modes | not run in full; `--only` and `--early` runs pass their groups | r02, r03 |
 
-Run r03 is `make bench` at commit f022aab, run r02 is `make flow` at the same commit, and r01 is the same flow at commit de5f1e1 with `DEPTH` 16.
+Runs r03 and r04 are `make bench` at commits f022aab and c6fbbe1, run r02 is `make flow` at the same commit, and r01 is the same flow at commit de5f1e1 with `DEPTH` 16.
 The run table and the records of the runs are in `runs/`.
 
 ## What is closed and what is open
@@ -38,7 +38,7 @@ Open, each listed in `signoff/pending`:
 - Utilization over the L is 60.6% after placement against the planned 52%, because the design has about 39,000 logic cells against the 31,000 planned. The outline is resized when the RTL is frozen.
 - The locked limit `cells = 62000` is twice the planned size of the requirements.
 - The own scan-shift, clock-tree and Gray-bus reports cannot pass before the chains and trees exist.
-- Five mutants survive the bench (within the bars, but each still needs a better test): a deskew order compare (`ts_deskew.sv`, pair order), the SRAM write disable in test mode, the reset of one page's end flag, bit 1 of lane 1's `CRC_ERRORS` counter, and a redundant valid term of the queue manager's start condition.
+- Four mutants survive the bench (within the bars, but each still needs a better test): an inverted term of the deskew's pairwise age compare (`ts_deskew.sv`, pair order), which a mirrored two-against-two tie did not catch either, the SRAM write disable in test mode, the missing reset of one page's end flag, and a redundant valid term of the queue manager's start condition. The survivor in bit 1 of a `CRC_ERRORS` counter is caught since run r04.
 - The RTL does not compile in Icarus (unpacked array parameters in `ts_deskew` and `ts_regs`), so the four-state check runs on the synthesized netlist.
 - At slot lengths of 157 to 162 cycles the model needs exactly 32 of 32 pages, with no margin, and it leaves out the deskew burst and synchronizer jitter.
 
