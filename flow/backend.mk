@@ -1,1 +1,89 @@
 # stages after placement
+
+STITCH_SETTINGS := SCAN_CORE_CHAINS SCAN_CORE_STRIP SCAN_LANE_STRIP SIGNAL_LAYERS
+CTS_SETTINGS := CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MACRO_CLUSTER_SIZE CTS_MACRO_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUF_LIST CTS_ROOT_BUF \
+  SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN CTS_REPAIR_PASSES NUM_CORES
+GRT_SETTINGS := ROUTE_LAYER_ADJUSTMENTS ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_RATIO_MARGIN FILL_CELLS \
+  SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN NUM_CORES
+ROUTE_SETTINGS := ROUTE_END_ITERATION ANTENNA_CELL ANTENNA_ITERATIONS NUM_CORES
+REPAIR_SETTINGS := ROUTE_LAYER_ADJUSTMENTS ROUTE_REPAIR_MARGIN ROUTE_REPAIR_SETUP_MARGIN HOLD_SLACK_MARGIN \
+  FILL_CELLS ROUTE_END_ITERATION ANTENNA_CELL ANTENNA_ITERATIONS NUM_CORES
+FINISH_SETTINGS := SRAM_NAME
+
+$(eval $(call stage_key,stitch,flow/stitch.tcl $(COMMON) $(CONSTRAINTS),$(STITCH_SETTINGS),place))
+$(eval $(call stage_key,cts,flow/cts.tcl $(COMMON) $(CONSTRAINTS),$(CTS_SETTINGS),stitch))
+$(eval $(call stage_key,grt,flow/global_route.tcl $(COMMON) $(CONSTRAINTS),$(GRT_SETTINGS),cts))
+$(eval $(call stage_key,route,flow/route.tcl $(COMMON),$(ROUTE_SETTINGS),grt))
+$(eval $(call stage_key,extract,flow/extract.tcl $(COMMON),,route))
+$(eval $(call stage_key,repair,flow/route_repair.tcl flow/corner_report.tcl $(COMMON) $(CONSTRAINTS),$(REPAIR_SETTINGS),extract))
+$(eval $(call stage_key,finish,flow/finish.tcl $(COMMON),$(FINISH_SETTINGS),repair))
+
+.PHONY: stitch cts grt route extract repair finish gds layout-image backend signoff-full
+
+stitch: $(RESULTS)/6_stitch.odb
+$(RESULTS)/6_stitch.odb: $(STAMPS)/stitch.key | $(RESULTS)/5_place.odb
+	$(OPENROAD) flow/stitch.tcl 2>&1 | tee $(LOGS)/6_stitch.log
+
+cts: $(RESULTS)/7_cts.odb
+$(RESULTS)/7_cts.odb: $(STAMPS)/cts.key | $(RESULTS)/6_stitch.odb
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/7_cts.log
+
+grt: $(RESULTS)/8_1_grt.odb
+$(RESULTS)/8_1_grt.odb: $(STAMPS)/grt.key | $(RESULTS)/7_cts.odb
+	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/8_1_grt.log
+
+route: $(RESULTS)/8_route.odb
+$(RESULTS)/8_route.odb: $(STAMPS)/route.key | $(RESULTS)/8_1_grt.odb
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/8_route.log
+
+# extracted parasitics of the routed design, for the repair after routing
+extract: $(RESULTS)/8_route.spef
+$(RESULTS)/8_route.spef: $(STAMPS)/extract.key | $(RESULTS)/8_route.odb
+	$(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/8_2_extract.log
+
+repair: $(RESULTS)/8_2_repair.odb
+$(RESULTS)/8_2_repair.odb: $(STAMPS)/repair.key | $(RESULTS)/8_route.spef
+	$(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/8_2_repair.log
+
+finish: $(RESULTS)/final.odb
+$(RESULTS)/final.odb: $(STAMPS)/finish.key | $(RESULTS)/8_2_repair.odb
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/9_finish.log
+
+# stream out
+# The .lyt names its LEF files relative to the DEF's folder, so it is
+# written into the results folder beside final.def. Streamed from another
+# folder, the GDS loses its vias with a warning only.
+KLAYOUT_TECH := $(RESULTS)/klayout.lyt
+STREAM_GDS := $(FLOW_HOME)/platforms/$(PLATFORM)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+SRAM_EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+gds: $(RESULTS)/final.gds
+$(RESULTS)/final.gds: $(RESULTS)/final.odb
+	cp $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef $(RESULTS)/klayout_tech.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/$(PLATFORM)/sg13g2.lyt \
+	  --output $(KLAYOUT_TECH) \
+	  --lef-files $(RESULTS)/klayout_tech.lef $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS) \
+	  --reference-dir $(RESULTS) \
+	  --map-files $(FLOW_HOME)/platforms/$(PLATFORM)/sg13g2.map
+	GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' klayout -zz \
+	  -rd design_name=$(DESIGN_NAME) \
+	  -rd in_def=$(RESULTS)/final.def \
+	  -rd in_files="$(STREAM_GDS)" \
+	  -rd seal_file= \
+	  -rd out_file=$(RESULTS)/final_stream.gds \
+	  -rd tech_file=$(KLAYOUT_TECH) \
+	  -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/9_gds.log
+	mv $(RESULTS)/final_stream.gds $@
+
+# picture of the routed layout
+layout-image: $(REPORTS)/layout.png
+$(REPORTS)/layout.png: $(RESULTS)/final.gds flow/layout_image.py
+	klayout -zz -rd gds=$(RESULTS)/final.gds -rd image=$@ -rd width=800 -r flow/layout_image.py
+
+backend: gds layout-image
+
+# full sign-off of the routed block
+signoff-full: $(RESULTS)/final.gds
+	signoff run signoff/marialite_ts.toml --out build/signoff/full -j $(NUM_CORES)

@@ -50,3 +50,40 @@ export PLACE_DENSITY = 0.60
 # Metal1 carries only the cells' own pins and the rails.
 export SIGNAL_LAYERS = Metal2 Metal5
 export PLACE_REPAIR_PASSES = 5
+
+# scan stitching
+export SCAN_CORE_CHAINS = 8
+export SCAN_CORE_STRIP = 30
+export SCAN_LANE_STRIP = 15
+
+# clock tree
+# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters
+# take eight sinks at most.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+# Clock gates are clustered as tightly as flops, because the tree builder
+# otherwise groups them across the die and delays every gated register.
+export CTS_MACRO_CLUSTER_SIZE = 8
+export CTS_MACRO_CLUSTER_DIAMETER = 100
+# Buffers dominate the delay of a clock wire here, so the longest spacing
+# that the kit's flow serves gives the shortest tree.
+export CTS_BUF_DISTANCE = 200
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_ROOT_BUF = sg13g2_buf_16
+export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN = 0.05
+export CTS_REPAIR_PASSES = 10
+
+# routing
+export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export ANTENNA_CELL = sg13g2_antennanp
+export ANTENNA_ITERATIONS = 5
+export ANTENNA_RATIO_MARGIN = 10
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export ROUTE_END_ITERATION = 64
+
+# repair after routing
+# Extraction reads long nets at up to 1.8 times the global-route estimate,
+# and sign-off's slow corner adds 12% to that, hence the margins.
+export ROUTE_REPAIR_MARGIN = 20
+export ROUTE_REPAIR_SETUP_MARGIN = 0.2

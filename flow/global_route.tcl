@@ -1,0 +1,50 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] corner_report.tcl]
+
+read_stage 7_cts
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_parasitics_estimate
+set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
+
+# routing layers
+# Metal2 and Metal3 carry most pin access, so they keep the largest share
+# back from the global router.
+lassign $::env(SIGNAL_LAYERS) bottom_layer top_layer
+set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# global route
+pin_access
+global_route -congestion_report_file $reports/8_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts "after global route, before repair"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# repair with global-route parasitics
+repair_design -match_cell_footprint
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/8_1_congestion_repair.rpt
+
+# antennas
+repair_antennas $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+check_antennas -report_file $reports/8_1_antennas.rpt
+
+# filler
+# Plain fill only: decap cells break the kit's Metal1 spacing rule.
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_cell_count "after global route"
+report_design_area
+report_corners 8_1_grt
+
+write_stage 8_1_grt
