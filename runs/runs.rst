@@ -45,6 +45,26 @@ Runs
      -
      -
      -
+   * - r04
+     - c6fbbe1
+     - RTL bench, mutants, coverage
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r05
+     - a12724c
+     - routed, GDS, full sign-off
+     - -1.046 (sign-off)
+     - -3.382 (sign-off)
+     - -0.103 (sign-off, fast)
+     - 0
+     - 0
+     - 56,102
+     - 2,371,920 (cells and SRAMs)
 
-Setup figures are at the slow corner in mode ``func`` with ideal clocks, 5% derate and the setup uncertainty.
+Setup figures are at the slow corner in mode ``func`` with 5% derate and the setup uncertainty, with ideal clocks up to placement and from sign-off's own extraction for r05.
 Cell counts include buffers, tap cells and the eight SRAMs.
