@@ -25,12 +25,14 @@ export ABC_CLOCK_PERIOD_IN_PS = 8696
 export SYNTH_REPEATABLE_BUILD = 1
 
 # floorplan
-export DIE_WIDTH = 1980
-export DIE_HEIGHT = 2260
+# The outline gives 52% starting utilization over the L with the scan
+# netlist (904,252 um2 of cells and 1,205,201 um2 of SRAM).
+export DIE_WIDTH = 2080
+export DIE_HEIGHT = 2370
 export NOTCH_WIDTH = 700
 export NOTCH_HEIGHT = 1100
 export CORE_MARGIN = 10
-export SRAM_X = 1060
+export SRAM_X = 1110
 export SRAM_EDGE_GAP = 35
 export SRAM_CHANNEL = 100
 export SRAM_HALO = 10
