@@ -53,7 +53,7 @@ $(eval $(call stage_key,synth,$(VERILOG_FILES),$(SYNTH_SETTINGS),))
 $(eval $(call stage_key,floorplan,flow/floorplan.tcl $(COMMON),$(FLOORPLAN_SETTINGS),synth))
 $(eval $(call stage_key,scan,flow/scan.tcl $(COMMON),$(SCAN_SETTINGS),floorplan))
 $(eval $(call stage_key,pdn,flow/pdn.tcl $(COMMON),$(PDN_SETTINGS),scan))
-$(eval $(call stage_key,place,flow/place.tcl $(COMMON) $(CONSTRAINTS),$(PLACE_SETTINGS),pdn))
+$(eval $(call stage_key,place,flow/place.tcl flow/clock_tree.tcl $(COMMON) $(CONSTRAINTS),$(PLACE_SETTINGS),pdn))
 
 # synthesis
 synth: $(RESULTS)/1_2_yosys.v

@@ -18,12 +18,25 @@ set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_
 # port buffers
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 
-# High-fanout nets (core reset, scan enable) get buffer trees by gain before
+# High-fanout nets (scan enable and the like) get buffer trees by gain before
 # placement. Repair after placement otherwise strings them as long chains.
+# Reset nets are kept out until they get a tree by location after global
+# placement.
+source [file join [file dirname [info script]] clock_tree.tcl]
+set resets [reset_nets 64]
+foreach net $resets {
+  $net setDoNotTouch 1
+}
 repair_design -pre_placement -buffer_gain 4.0
 
 # global placement
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven -pad_left 1 -pad_right 1
+
+# reset trees
+foreach net $resets {
+  $net setDoNotTouch 0
+  build_reset_tree $net
+}
 estimate_parasitics -placement
 
 # electrical repair
