@@ -11,7 +11,7 @@ REPAIR_SETTINGS := ROUTE_LAYER_ADJUSTMENTS ROUTE_REPAIR_MARGIN ROUTE_REPAIR_SETU
 FINISH_SETTINGS := SRAM_NAME
 
 $(eval $(call stage_key,stitch,flow/stitch.tcl $(COMMON) $(CONSTRAINTS),$(STITCH_SETTINGS),place))
-$(eval $(call stage_key,cts,flow/cts.tcl $(COMMON) $(CONSTRAINTS),$(CTS_SETTINGS),stitch))
+$(eval $(call stage_key,cts,flow/cts.tcl flow/clock_tree.tcl $(COMMON) $(CONSTRAINTS),$(CTS_SETTINGS),stitch))
 $(eval $(call stage_key,grt,flow/global_route.tcl $(COMMON) $(CONSTRAINTS),$(GRT_SETTINGS),cts))
 $(eval $(call stage_key,route,flow/route.tcl $(COMMON),$(ROUTE_SETTINGS),grt))
 $(eval $(call stage_key,extract,flow/extract.tcl $(COMMON),,route))
