@@ -37,12 +37,12 @@ $(RESULTS)/8_route.odb: $(STAMPS)/route.key | $(RESULTS)/8_1_grt.odb
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/8_route.log
 
 # extracted parasitics of the routed design, for the repair after routing
-extract: $(RESULTS)/8_route.spef
-$(RESULTS)/8_route.spef: $(STAMPS)/extract.key | $(RESULTS)/8_route.odb
+extract: $(RESULTS)/8_route_slow.spef
+$(RESULTS)/8_route_slow.spef: $(STAMPS)/extract.key | $(RESULTS)/8_route.odb
 	$(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/8_2_extract.log
 
 repair: $(RESULTS)/8_2_repair.odb
-$(RESULTS)/8_2_repair.odb: $(STAMPS)/repair.key | $(RESULTS)/8_route.spef
+$(RESULTS)/8_2_repair.odb: $(STAMPS)/repair.key | $(RESULTS)/8_route_slow.spef
 	$(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/8_2_repair.log
 
 finish: $(RESULTS)/final.odb

@@ -23,9 +23,14 @@ write_def $results/final.def
 write_verilog $results/final.v
 
 # timing on extracted parasitics, for the run record
-# The SPEF is read back so that both corners take the same extracted wires.
+# The capacitance is scaled for the slow and fast corners as in the
+# extraction after routing.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results/final.spef
-read_spef $results/final.spef
+adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+write_spef $results/final_slow.spef
+adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+write_spef $results/final_fast.spef
+read_spef -corner slow $results/final_slow.spef
+read_spef -corner fast $results/final_fast.spef
 report_corners 9_final
-report_clock_skew

@@ -17,7 +17,8 @@ set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_
 # estimate, so slew, capacitance and timing are repaired once more on them.
 # The extraction runs in a session of its own, since it drops the router's
 # patches from the database that it reads.
-read_spef $results/8_route.spef
+read_spef -corner slow $results/8_route_slow.spef
+read_spef -corner fast $results/8_route_fast.spef
 report_corners 8_2_before_repair
 
 # pins and places of every net, to find the nets that repair touches
