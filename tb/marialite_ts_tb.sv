@@ -31,6 +31,9 @@ module marialite_ts_tb;
   localparam real FAST_LANE_NS = 12.498;
   localparam real SLOW_LANE_NS = 12.5025;
   localparam real WORKLOAD_PERIOD_NS = 9620.0;
+  // core cycles from a lane word at the pins to its bank write, 7 to 8 without skew, with margin
+  localparam int WRITE_DELAY_MIN = 4;
+  localparam int WRITE_DELAY_MAX = 16;
 
   // ports
   logic core_clk = 1'b0;
@@ -50,6 +53,7 @@ module marialite_ts_tb;
   logic [31:0] reg_wdata = 32'h0;
   wire reg_ack;
   wire [31:0] reg_rdata;
+  logic test_mode = 1'b0;
   wire [11:0] scan_out;
 
   marialite_ts dut (
@@ -97,7 +101,7 @@ module marialite_ts_tb;
     .reg_wdata(reg_wdata),
     .reg_ack(reg_ack),
     .reg_rdata(reg_rdata),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_en(1'b0),
     .scan_in(12'h000),
     .scan_out(scan_out)
@@ -154,6 +158,11 @@ module marialite_ts_tb;
   int page_end_frames = 0;
   int max_frame_gap = 0;
   int max_slot_turn = 0;
+
+  // test mode intervals in core cycles, the last one open while test_mode is high
+  longint test_mode_from [$];
+  longint test_mode_to [$];
+  int lost_checked [4][2];
 
   // failure reporting
   function automatic void fail(string message);
@@ -424,7 +433,9 @@ module marialite_ts_tb;
       @(posedge core_clk);
       #1.5;
       for (int o = 0; o < 4; o++) begin
-        if (ready_mode == 0 || (cycle + o * episode_length / 4) % episode_length >= busy_length) begin
+        if (ready_mode == 2) begin
+          tx_ready[o] = 1'b0;
+        end else if (ready_mode == 0 || (cycle + o * episode_length / 4) % episode_length >= busy_length) begin
           tx_ready[o] = 1'b1;
         end else begin
           longint turn;
@@ -554,6 +565,26 @@ module marialite_ts_tb;
     endcase
   endfunction
 
+  // the banks take no write while test_mode is high
+  function automatic storage_t word_storage(longint driven, output int interval);
+    longint from;
+    longint to;
+    storage_t result;
+    result = WORD_STORED;
+    interval = -1;
+    foreach (test_mode_from[index]) begin
+      from = test_mode_from[index];
+      to = index < test_mode_to.size() ? test_mode_to[index] : 64'h7FFF_FFFF_FFFF_FFFF;
+      if (driven + WRITE_DELAY_MIN >= from && driven + WRITE_DELAY_MAX < to) begin
+        interval = index;
+        return WORD_LOST;
+      end
+      if (driven + WRITE_DELAY_MAX >= from && driven + WRITE_DELAY_MIN < to)
+        result = WORD_UNKNOWN;
+    end
+    return result;
+  endfunction
+
   function automatic void process_frame(int o);
     int total;
     int count;
@@ -563,6 +594,7 @@ module marialite_ts_tb;
     bit last;
     bit error;
     int offset;
+    int interval;
     fragment f;
     frame_record record;
 
@@ -628,11 +660,23 @@ module marialite_ts_tb;
                        o, f.number, source, index));
         break;
       end
-      if (assembly[o][k] != f.data[index]) begin
-        fail($sformatf("output %0d: fragment %08h of input %0d word %0d is %08h, expected %08h",
-                       o, f.number, source, index, assembly[o][k], f.data[index]));
-        break;
-      end
+      case (word_storage(f.drive_cycle[index], interval))
+        WORD_STORED:
+          if (assembly[o][k] != f.data[index]) begin
+            fail($sformatf("output %0d: fragment %08h of input %0d word %0d is %08h, expected %08h",
+                           o, f.number, source, index, assembly[o][k], f.data[index]));
+            break;
+          end
+        WORD_LOST:
+          if (assembly[o][k] == f.data[index]) begin
+            fail($sformatf("output %0d: fragment %08h of input %0d word %0d was queued while test_mode was high, yet arrived as sent",
+                           o, f.number, source, index));
+            break;
+          end else begin
+            lost_checked[source][interval]++;
+          end
+        default: ;
+      endcase
     end
 
     record = new();
@@ -1534,6 +1578,17 @@ module marialite_ts_tb;
     number++;
     n++;
 
+    // two against two across lanes 0 and 1, older number on lanes 0 and 2, then on lanes 1 and 3
+    for (int older = 0; older < 2; older++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        f = plan(lane, lane % 2 == older ? number : number + 32'h10, random_range(64, 256), start + n * period, lane == 3 ? 2 : 0);
+        if (lane % 2 != older)
+          f.kind = EXPECT_DISCARD;
+      end
+      number++;
+      n++;
+    end
+
     // number wrap, with lane 1 repeating an old number alone
     for (int lane = 0; lane < 4; lane++)
       void'(plan(lane, number, random_range(64, 256), start + n * period, random_range(0, SKEW_WORDS)));
@@ -2069,6 +2124,43 @@ module marialite_ts_tb;
     $display("FIGURE page_end_frames %0d", page_end_frames);
     if (page_end_frames == 0)
       fail("no frame ended exactly at a page end with its fragment open");
+    clear_counters();
+    test_mode_phase(number + 10);
+  endtask
+
+  task automatic set_test_mode(bit value);
+    @(posedge core_clk);
+    #2.0;
+    test_mode = value;
+    if (value)
+      test_mode_from.push_back(cycle);
+    else
+      test_mode_to.push_back(cycle);
+  endtask
+
+  // The outputs stay stalled until every word is queued, so no bank is read
+  // in test mode and pages are taken from 0 upwards. The two test mode
+  // intervals then fall in pages 4 to 7 and 18 to 20, one in each bank.
+  task automatic test_mode_phase(bit [31:0] number);
+    fragment watched;
+    int edges [4] = '{150, 250, 580, 660};
+    reg_write_task(ADDRESS_SLOT_LENGTH, 64);
+    ready_mode = 2;
+    for (int lane = 0; lane < 4; lane++)
+      watched = plan(lane, number, 700, $realtime + 1000.0, 0);
+    foreach (edges[index]) begin
+      while (watched.driven < edges[index])
+        @(posedge rx_clk[3]);
+      set_test_mode(index % 2 == 0);
+    end
+    wait_lanes_idle();
+    reg_expect(ADDRESS_FREE_PAGES, 32'h0A0A_0A0A, "fragments held in test mode");
+    drain("test mode");
+    check_counters("test mode");
+    for (int lane = 0; lane < 4; lane++)
+      for (int interval = 0; interval < 2; interval++)
+        if (lost_checked[lane][interval] == 0)
+          fail($sformatf("input %0d: no word of test mode interval %0d was judged", lane, interval));
   endtask
 
   // main

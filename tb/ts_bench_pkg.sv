@@ -12,6 +12,13 @@ package ts_bench_pkg;
     EXPECT_LOSSY
   } expect_t;
 
+  // what test mode left of a queued word
+  typedef enum int {
+    WORD_STORED,
+    WORD_UNKNOWN,
+    WORD_LOST
+  } storage_t;
+
   localparam int MAX_FRAGMENT = 768;
 
   // crc-32 of one word, least significant byte first
