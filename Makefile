@@ -139,6 +139,7 @@ ci: bench model-check
 .PHONY: model-check bench ci
 
 include flow/backend.mk
+include flow/views.mk
 include scripts/checks.mk
 
 # layout picture of a database, by default the placed one
