@@ -65,6 +65,18 @@ Runs
      - 0
      - 56,102
      - 2,371,920 (cells and SRAMs)
+   * - r06
+     - c3ef7ff
+     - RTL bench, mutants, coverage
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
-Setup figures are at the slow corner in mode ``func`` with 5% derate and the setup uncertainty, with ideal clocks up to placement and from sign-off's own extraction for r05.
-Cell counts include buffers, tap cells and the eight SRAMs.
+Setup figures are at the slow corner in mode ``func`` with 5% derate and the setup uncertainty, with ideal clocks up to placement and from sign-off's own extraction for routed runs.
+Hold figures are the worst over modes and corners.
+Cell counts include buffers, tap and fill cells and the eight SRAMs.
+Rows of full sign-off runs from r07 on are written by ``scripts/run_table.py`` from the sign-off report and the global-route log; bench rows have no layout figures.

@@ -1,0 +1,7 @@
+run,commit,stage,setup_wns,setup_tns,hold_wns,overflow,drc,cells,area
+r01,de5f1e1,"placement, global route estimate",+0.123,0,-0.486 (before the clock tree),0,not routed,"51,932","2,219,015 (cells and SRAMs)"
+r02,f022aab,placement,+0.093,0,not read,not run,not routed,"50,357","2,189,936 (cells and SRAMs)"
+r03,f022aab,"RTL bench, mutants, coverage",,,,,,,
+r04,c6fbbe1,"RTL bench, mutants, coverage",,,,,,,
+r05,a12724c,"routed, GDS, full sign-off",-1.046 (sign-off),-3.382 (sign-off),"-0.103 (sign-off, fast)",0,0,"56,102","2,371,920 (cells and SRAMs)"
+r06,c3ef7ff,"RTL bench, mutants, coverage",,,,,,,
