@@ -8,6 +8,7 @@ GRT_SETTINGS := ROUTE_LAYER_ADJUSTMENTS ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_
 ROUTE_SETTINGS := ROUTE_END_ITERATION ANTENNA_CELL ANTENNA_ITERATIONS NUM_CORES
 REPAIR_SETTINGS := ROUTE_LAYER_ADJUSTMENTS ROUTE_REPAIR_MARGIN ROUTE_REPAIR_SETUP_MARGIN HOLD_SLACK_MARGIN \
   FILL_CELLS ROUTE_END_ITERATION ANTENNA_CELL ANTENNA_ITERATIONS NUM_CORES
+ECO_SETTINGS := ROUTE_LAYER_ADJUSTMENTS FILL_CELLS ROUTE_END_ITERATION ANTENNA_CELL ANTENNA_ITERATIONS NUM_CORES
 FINISH_SETTINGS := SRAM_NAME
 
 $(eval $(call stage_key,stitch,flow/stitch.tcl $(COMMON) $(CONSTRAINTS),$(STITCH_SETTINGS),place))
@@ -15,10 +16,12 @@ $(eval $(call stage_key,cts,flow/cts.tcl flow/clock_tree.tcl $(COMMON) $(CONSTRA
 $(eval $(call stage_key,grt,flow/global_route.tcl $(COMMON) $(CONSTRAINTS),$(GRT_SETTINGS),cts))
 $(eval $(call stage_key,route,flow/route.tcl $(COMMON),$(ROUTE_SETTINGS),grt))
 $(eval $(call stage_key,extract,flow/extract.tcl $(COMMON),,route))
-$(eval $(call stage_key,repair,flow/route_repair.tcl flow/corner_report.tcl $(COMMON) $(CONSTRAINTS),$(REPAIR_SETTINGS),extract))
-$(eval $(call stage_key,finish,flow/finish.tcl $(COMMON),$(FINISH_SETTINGS),repair))
+$(eval $(call stage_key,repair,flow/route_repair.tcl flow/reroute.tcl flow/corner_report.tcl $(COMMON) $(CONSTRAINTS),$(REPAIR_SETTINGS),extract))
+$(eval $(call stage_key,extract_repair,flow/extract.tcl $(COMMON),,repair))
+$(eval $(call stage_key,eco,flow/eco.tcl flow/reroute.tcl flow/corner_report.tcl $(COMMON) $(CONSTRAINTS),$(ECO_SETTINGS),extract_repair))
+$(eval $(call stage_key,finish,flow/finish.tcl $(COMMON),$(FINISH_SETTINGS),eco))
 
-.PHONY: stitch cts grt route extract repair finish gds layout-image backend signoff-full
+.PHONY: stitch cts grt route extract repair extract-repair eco finish gds layout-image backend signoff-full
 
 stitch: $(RESULTS)/6_stitch.odb
 $(RESULTS)/6_stitch.odb: $(STAMPS)/stitch.key | $(RESULTS)/5_place.odb
@@ -39,14 +42,23 @@ $(RESULTS)/8_route.odb: $(STAMPS)/route.key | $(RESULTS)/8_1_grt.odb
 # extracted parasitics of the routed design, for the repair after routing
 extract: $(RESULTS)/8_route_slow.spef
 $(RESULTS)/8_route_slow.spef: $(STAMPS)/extract.key | $(RESULTS)/8_route.odb
-	$(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/8_2_extract.log
+	EXTRACT_STAGE=8_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/8_2_extract.log
 
 repair: $(RESULTS)/8_2_repair.odb
 $(RESULTS)/8_2_repair.odb: $(STAMPS)/repair.key | $(RESULTS)/8_route_slow.spef
 	$(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/8_2_repair.log
 
+# ECO on the repaired database, from its own extraction
+extract-repair: $(RESULTS)/8_2_repair_slow.spef
+$(RESULTS)/8_2_repair_slow.spef: $(STAMPS)/extract_repair.key | $(RESULTS)/8_2_repair.odb
+	EXTRACT_STAGE=8_2_repair $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/8_3_extract.log
+
+eco: $(RESULTS)/8_3_eco.odb
+$(RESULTS)/8_3_eco.odb: $(STAMPS)/eco.key | $(RESULTS)/8_2_repair_slow.spef
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/8_3_eco.log
+
 finish: $(RESULTS)/final.odb
-$(RESULTS)/final.odb: $(STAMPS)/finish.key | $(RESULTS)/8_2_repair.odb
+$(RESULTS)/final.odb: $(STAMPS)/finish.key | $(RESULTS)/8_3_eco.odb
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/9_finish.log
 
 # stream out

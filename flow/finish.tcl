@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corner_report.tcl]
 
-read_stage 8_2_repair
+read_stage 8_3_eco
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 

@@ -1,0 +1,144 @@
+# ECO on the repaired, routed database: drivers over their capacitance or
+# slew limit on the extracted wires are sized up in place, and only their
+# nets are routed again.
+#
+# repair_design does not repair these on extracted parasitics (it falls
+# back to wire-load models for the nets that it judges, EST-0027), so the
+# pins are read from the timing report, and each driver takes the next
+# larger equivalent cell. On this kit that doubles the pin's capacitance
+# limit (0.3 to 0.6 pF for the _1 to _2 cells) and its drive.
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] corner_report.tcl]
+source [file join [file dirname [info script]] reroute.tcl]
+
+read_stage 8_2_repair
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_parasitics_estimate
+lassign $::env(SIGNAL_LAYERS) bottom_layer top_layer
+set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+read_spef -corner slow $results/8_2_repair_slow.spef
+read_spef -corner fast $results/8_2_repair_fast.spef
+report_corners 8_3_before_eco
+
+# Pins over their slew or capacitance limit at any corner, from the
+# report's table rows. A line of the report that does not parse stops the
+# stage.
+proc electrical_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -digits 4
+  set text [sta::redirect_string_end]
+  set pins [list]
+  foreach line [split $text "\n"] {
+    if {$line eq "" || [regexp {^max (slew|capacitance)$} $line]
+        || [string match "Pin *" $line] || [string match "---*" $line]} {
+      continue
+    }
+    if {[regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+      lappend pins $pin
+      continue
+    }
+    error "unparsed line in the electrical report: '$line'"
+  }
+  return [lsort -unique $pins]
+}
+
+# the database instance that drives a pin's net (the pin's own for an
+# output); the pin is found by its exact name
+proc driver_of {pin_name} {
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "no pin $pin_name"
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[$iterm isOutputSignal]} {
+    return [$iterm getInst]
+  }
+  set drivers [lmap term [[$iterm getNet] getITerms] {
+    if {![$term isOutputSignal]} continue
+    $term getInst
+  }]
+  if {[llength $drivers] != 1} {
+    error "net of $pin_name has [llength $drivers] cell drivers"
+  }
+  return [lindex $drivers 0]
+}
+
+# The next larger cell of the same function, or "" if none: the kit names
+# cells <function>_<drive>, and the larger cell must have the same pins.
+proc pin_names {master} {
+  return [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+}
+
+proc next_size {master dont_use} {
+  if {![regexp {^(.*)_([0-9]+)$} [$master getName] -> base drive]} {
+    error "cell [$master getName] has no drive strength in its name"
+  }
+  set best ""
+  set best_drive 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {![regexp "^[string map {. \\.} $base]_(\[0-9\]+)\$" $name -> other]
+          || $other <= $drive || $name in $dont_use
+          || [pin_names $candidate] ne [pin_names $master]} {
+        continue
+      }
+      if {$best eq "" || $other < $best_drive} {
+        set best $candidate
+        set best_drive $other
+      }
+    }
+  }
+  return $best
+}
+
+set violators [electrical_violators]
+puts "pins over a limit: [llength $violators]"
+set drivers [dict create]
+foreach pin $violators {
+  dict set drivers [driver_of $pin] $pin
+}
+
+if {[dict size $drivers] > 0} {
+  remove_fillers
+  set before [net_signatures]
+  global_route -start_incremental
+
+  # Cells that keep their place are locked while the sized ones are
+  # legalized, so that only these move.
+  set sized [list]
+  dict for {inst pin} $drivers {
+    set master [$inst getMaster]
+    set larger [next_size $master $dont_use]
+    if {$larger eq ""} {
+      error "no larger cell than [$master getName] for [$inst getName] ($pin)"
+    }
+    puts "size [$inst getName]: [$master getName] -> [$larger getName] ($pin)"
+    $inst swapMaster $larger
+    lappend sized $inst
+  }
+  set locked [list]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $sized $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $reports/8_3_congestion.rpt
+
+  remove_changed_wires $before
+  route_again $reports/8_3_eco_drc.rpt $reports/8_3_eco_antennas.rpt
+}
+
+write_stage 8_3_eco

@@ -1,0 +1,63 @@
+# Procedures shared by the stages that change a routed database.
+
+# pins and places of every net, to find the nets that a change touches
+proc net_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins [list]
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation] [[$iterm getInst] getOrient] [[[$iterm getInst] getMaster] getName]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# Wires of every net whose pins changed, moved or changed cell are removed,
+# so that the detailed router routes them again along the new guides.
+proc remove_changed_wires {before} {
+  set after [net_signatures]
+  set removed 0
+  set block [ord::get_db_block]
+  dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+      continue
+    }
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr removed
+  }
+  puts "nets to route again: $removed"
+  return $removed
+}
+
+# detailed routing with antenna repair rounds, after fill and supply
+# connection
+proc route_again {drc_report antenna_report} {
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  set route_options [list \
+    -output_drc $drc_report \
+    -droute_end_iter $::env(ROUTE_END_ITERATION) \
+    -verbose 1]
+  detailed_route {*}$route_options
+  set rounds 0
+  while {[check_antennas] && $rounds < $::env(ANTENNA_ITERATIONS)} {
+    remove_fillers
+    repair_antennas $::env(ANTENNA_CELL)
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    detailed_route {*}$route_options
+    incr rounds
+  }
+  check_antennas -report_file $antenna_report
+  if {![design_is_routed]} {
+    error "the design has unrouted nets"
+  }
+}
