@@ -8,7 +8,7 @@ GRT_SETTINGS := ROUTE_LAYER_ADJUSTMENTS ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_
 ROUTE_SETTINGS := ROUTE_END_ITERATION ANTENNA_CELL ANTENNA_ITERATIONS NUM_CORES
 REPAIR_SETTINGS := ROUTE_LAYER_ADJUSTMENTS ROUTE_REPAIR_MARGIN ROUTE_REPAIR_SETUP_MARGIN HOLD_SLACK_MARGIN \
   FILL_CELLS ROUTE_END_ITERATION ANTENNA_CELL ANTENNA_ITERATIONS NUM_CORES
-ECO_SETTINGS := ROUTE_LAYER_ADJUSTMENTS FILL_CELLS ROUTE_END_ITERATION ANTENNA_CELL ANTENNA_ITERATIONS NUM_CORES
+ECO_SETTINGS := ECO_MARGIN ROUTE_LAYER_ADJUSTMENTS FILL_CELLS ROUTE_END_ITERATION ANTENNA_CELL ANTENNA_ITERATIONS NUM_CORES
 FINISH_SETTINGS := SRAM_NAME
 
 $(eval $(call stage_key,stitch,flow/stitch.tcl $(COMMON) $(CONSTRAINTS),$(STITCH_SETTINGS),place))
@@ -17,7 +17,7 @@ $(eval $(call stage_key,grt,flow/global_route.tcl $(COMMON) $(CONSTRAINTS),$(GRT
 $(eval $(call stage_key,route,flow/route.tcl $(COMMON),$(ROUTE_SETTINGS),grt))
 $(eval $(call stage_key,extract,flow/extract.tcl $(COMMON),,route))
 $(eval $(call stage_key,repair,flow/route_repair.tcl flow/reroute.tcl flow/corner_report.tcl $(COMMON) $(CONSTRAINTS),$(REPAIR_SETTINGS),extract))
-$(eval $(call stage_key,extract_repair,flow/extract.tcl $(COMMON),,repair))
+$(eval $(call stage_key,extract_repair,flow/extract.tcl $(COMMON),ECO_MARGIN,repair))
 $(eval $(call stage_key,eco,flow/eco.tcl flow/reroute.tcl flow/corner_report.tcl $(COMMON) $(CONSTRAINTS),$(ECO_SETTINGS),extract_repair))
 $(eval $(call stage_key,finish,flow/finish.tcl $(COMMON),$(FINISH_SETTINGS),eco))
 
@@ -51,7 +51,7 @@ $(RESULTS)/8_2_repair.odb: $(STAMPS)/repair.key | $(RESULTS)/8_route_slow.spef
 # ECO on the repaired database, from its own extraction
 extract-repair: $(RESULTS)/8_2_repair_slow.spef
 $(RESULTS)/8_2_repair_slow.spef: $(STAMPS)/extract_repair.key | $(RESULTS)/8_2_repair.odb
-	EXTRACT_STAGE=8_2_repair $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/8_3_extract.log
+	EXTRACT_STAGE=8_2_repair EXTRACT_MARGIN=$(ECO_MARGIN) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/8_3_extract.log
 
 eco: $(RESULTS)/8_3_eco.odb
 $(RESULTS)/8_3_eco.odb: $(STAMPS)/eco.key | $(RESULTS)/8_2_repair_slow.spef
@@ -101,9 +101,9 @@ signoff-full: $(RESULTS)/final.gds
 	signoff run signoff/marialite_ts.toml --out build/signoff/full -j $(NUM_CORES)
 
 # One command from a clean checkout: the flow to GDS, the hand-off views,
-# sign-off, the own checks on the final database and a row of the run
-# table. Every step runs, and the target fails if any of them failed.
-# SIGNOFF_RECORD=1 renews runs/signoff.csv.
+# sign-off, the own checks on the final database with their bad cases, and
+# a row of the run table. Every step runs, and the target fails if any of
+# them failed. SIGNOFF_RECORD=1 renews runs/signoff.csv.
 RUN ?= run-$(shell git rev-parse --short HEAD)
 SIGNOFF_OUT := build/signoff/full
 SIGNOFF_CHECKS := CHECK_SPEF_SLOW=$(RESULTS)/final_slow.spef CHECK_SPEF_FAST=$(RESULTS)/final_fast.spef
@@ -112,7 +112,8 @@ signoff: gds layout-image views
 	signoff run signoff/marialite_ts.toml --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(if $(SIGNOFF_RECORD),--record) \
 	  2>&1 | tee build/signoff_full.log || status=1; \
 	$(MAKE) --no-print-directory checks $(SIGNOFF_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory check-views || status=1; \
+	$(MAKE) --no-print-directory check-clocks-cases check-gray-cases $(SIGNOFF_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory check-views check-views-cases || status=1; \
 	python3 scripts/run_table.py add --run $(RUN) --report $(SIGNOFF_OUT)/report.json --grt-log $(LOGS)/8_1_grt.log || status=1; \
 	tail -1 build/signoff_full.log; \
 	exit $$status

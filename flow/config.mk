@@ -89,3 +89,6 @@ export ROUTE_END_ITERATION = 64
 # and sign-off's slow corner adds 12% to that, hence the margins.
 export ROUTE_REPAIR_MARGIN = 20
 export ROUTE_REPAIR_SETUP_MARGIN = 0.2
+
+# ECO on the repaired database
+export ECO_MARGIN = 10

@@ -1,12 +1,10 @@
-# ECO on the repaired, routed database: drivers over their capacitance or
-# slew limit on the extracted wires are sized up in place, and only their
-# nets are routed again.
-#
-# repair_design does not repair these on extracted parasitics (it falls
-# back to wire-load models for the nets that it judges, EST-0027), so the
-# pins are read from the timing report, and each driver takes the next
-# larger equivalent cell. On this kit that doubles the pin's capacitance
-# limit (0.3 to 0.6 pF for the _1 to _2 cells) and its drive.
+# repair_design does not repair slew and capacitance on extracted
+# parasitics (it falls back to wire-load models, EST-0027). Here the pins
+# are read from the timing report on wires with ECO_MARGIN percent more
+# capacitance than the slow corner's, each driver takes the next larger
+# cell of its function, which doubles its capacitance limit on this kit,
+# and an SRAM output gets a buffer beside it. Only the changed cells move,
+# and only their nets are routed again.
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corner_report.tcl]
 source [file join [file dirname [info script]] reroute.tcl]
@@ -22,9 +20,9 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
-read_spef -corner slow $results/8_2_repair_slow.spef
+read_spef -corner slow $results/8_2_repair_slow_margin.spef
 read_spef -corner fast $results/8_2_repair_fast.spef
-report_corners 8_3_before_eco
+report_corners 8_3_before_eco_with_margin
 
 # Pins over their slew or capacitance limit at any corner, from the
 # report's table rows. A line of the report that does not parse stops the
@@ -48,8 +46,8 @@ proc electrical_violators {} {
   return [lsort -unique $pins]
 }
 
-# the database instance that drives a pin's net (the pin's own for an
-# output); the pin is found by its exact name
+# the pin that drives a pin's net (the pin itself for an output), found by
+# its exact name
 proc driver_of {pin_name} {
   set pin [sta::find_pin $pin_name]
   if {$pin eq "NULL" || $pin eq ""} {
@@ -57,16 +55,41 @@ proc driver_of {pin_name} {
   }
   set iterm [sta::sta_to_db_pin $pin]
   if {[$iterm isOutputSignal]} {
-    return [$iterm getInst]
+    return $iterm
   }
   set drivers [lmap term [[$iterm getNet] getITerms] {
     if {![$term isOutputSignal]} continue
-    $term getInst
+    set term
   }]
   if {[llength $drivers] != 1} {
     error "net of $pin_name has [llength $drivers] cell drivers"
   }
   return [lindex $drivers 0]
+}
+
+# A buffer 20 um from an output pin, towards its loads, takes over the
+# pin's loads. It serves SRAM outputs and the largest cells.
+proc buffer_output {driver name} {
+  lassign [$driver getAvgXY] found x y
+  set sum_x 0.0
+  set sum_y 0.0
+  set loads 0
+  foreach term [[$driver getNet] getITerms] {
+    if {$term eq $driver} continue
+    lassign [$term getAvgXY] found load_x load_y
+    set sum_x [expr {$sum_x + $load_x}]
+    set sum_y [expr {$sum_y + $load_y}]
+    incr loads
+  }
+  set dx [expr {$sum_x / $loads - $x}]
+  set dy [expr {$sum_y / $loads - $y}]
+  set length [expr {max(hypot($dx, $dy), 1.0)}]
+  set step [expr {[ord::microns_to_dbu 20.0] / $length}]
+  set buffer_x [ord::dbu_to_microns [expr {round($x + $dx * $step)}]]
+  set buffer_y [ord::dbu_to_microns [expr {round($y + $dy * $step)}]]
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [[$driver getNet] getName]] \
+    -location [list $buffer_x $buffer_y] -buffer_name $name -net_name ${name}_net]
+  return [sta::sta_to_db_inst $buffer]
 }
 
 # The next larger cell of the same function, or "" if none: the kit names
@@ -113,11 +136,20 @@ if {[dict size $drivers] > 0} {
   # Cells that keep their place are locked while the sized ones are
   # legalized, so that only these move.
   set sized [list]
-  dict for {inst pin} $drivers {
+  set buffers 0
+  dict for {driver pin} $drivers {
+    set inst [$driver getInst]
     set master [$inst getMaster]
-    set larger [next_size $master $dont_use]
+    set larger ""
+    if {![$master isBlock]} {
+      set larger [next_size $master $dont_use]
+    }
     if {$larger eq ""} {
-      error "no larger cell than [$master getName] for [$inst getName] ($pin)"
+      set buffer [buffer_output $driver eco_buffer_$buffers]
+      puts "buffer [$inst getName]/[[$driver getMTerm] getName] by [$buffer getName] ($pin)"
+      lappend sized $buffer
+      incr buffers
+      continue
     }
     puts "size [$inst getName]: [$master getName] -> [$larger getName] ($pin)"
     $inst swapMaster $larger

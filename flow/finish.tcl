@@ -29,7 +29,7 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results/final.spef
 adjust_rc -cc_factor 1.12 -gndc_factor 1.12
 write_spef $results/final_slow.spef
-adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+adjust_rc -cc_factor 0.88 -gndc_factor 0.88
 write_spef $results/final_fast.spef
 read_spef -corner slow $results/final_slow.spef
 read_spef -corner fast $results/final_fast.spef
