@@ -75,6 +75,16 @@ Runs
      -
      -
      -
+   * - r07
+     - 5429ed0 (doc modified)
+     - routed, GDS, full sign-off (FAIL)
+     - +0.201
+     - 0.000
+     - +0.058
+     - 0
+     - 0
+     - 52,948
+     - 2,273,233 (cells and SRAMs)
 
 Setup figures are at the slow corner in mode ``func`` with 5% derate and the setup uncertainty, with ideal clocks up to placement and from sign-off's own extraction for routed runs.
 Hold figures are the worst over modes and corners.

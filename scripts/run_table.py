@@ -60,7 +60,7 @@ def slack_total(checks, prefix):
             sys.exit(f"cannot read the total of {item['name']}: {item.get('text')}")
         if found:
             total = max(total, float(found.group(1)))
-    return -total
+    return -total if total else 0.0
 
 
 def overflow(log):
@@ -78,10 +78,13 @@ def add(args):
                  "placed_cells", "cell_area_um2", "macro_area_um2"]:
         if name not in figures:
             sys.exit(f"{args.report}: figure {name} is missing")
-    commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True,
-                            text=True, check=True).stdout.strip()
-    dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"],
-                           capture_output=True, text=True, check=True).stdout.strip()
+    if args.commit:
+        commit, dirty = args.commit, ""
+    else:
+        commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True,
+                                text=True, check=True).stdout.strip()
+        dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"],
+                               capture_output=True, text=True, check=True).stdout.strip()
     row = {
         "run": args.run,
         "commit": commit + (" (modified)" if dirty else ""),
@@ -110,6 +113,7 @@ def main():
     adding.add_argument("--run", required=True)
     adding.add_argument("--report", required=True)
     adding.add_argument("--grt-log", required=True)
+    adding.add_argument("--commit", help="the commit of a run made earlier; by default HEAD, marked if modified")
     sub.add_parser("render")
     args = parser.parse_args()
     if args.command == "add":
