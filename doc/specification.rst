@@ -327,17 +327,17 @@ Floorplan
 ---------
 
 The outline is an L around the receive PHY.
-Its bounding box is about 1,980 um wide and 2,260 um tall, and the PHY's notch, 700 um wide and 1,100 um tall, takes its lower-left corner.
+Its bounding box is 2,080 um wide and 2,370 um tall, and the PHY's notch, 700 um wide and 1,100 um tall, takes its lower-left corner.
 The die is drawn as the L polygon if every stage and the sign-off accept it.
 Otherwise it is the bounding box with the notch blocked for placement and for every routing layer.
 In both cases the abstract shows the L.
 
 The SRAMs block Metal1 to Metal4, and signals cross them only horizontally on Metal5.
 They are therefore placed as one column, so that they are a wall to vertical traffic in one place only.
-The column runs from x = 1,060 to 1,746 um, 35 um from the top and bottom edges, and holds four bank pairs stacked from the top for inputs 0, 1, 2 and 3.
+The column runs from x = 1,110 to 1,795 um, 35 um from the top and bottom edges, and holds four bank pairs stacked from the top for inputs 0, 1, 2 and 3.
 In each pair the upper SRAM is placed R0 and the lower one MX, so both pin edges face a 100 um channel between them.
 The channel holds the SRAM port registers, the read-data registers, tie cells and hold cells.
-A pair is 539.5 um tall, so the four pairs leave about 10 um of halo between pairs.
+A pair is 539.5 um tall, so the four pairs leave about 47 um between pairs, which is blocked for placement.
 Each channel opens west to its input's queue manager and east to the crossbar, and the data flows from west to east.
 
 .. list-table:: Regions
@@ -385,9 +385,20 @@ Clock trees
 ~~~~~~~~~~~
 
 The core tree runs a trunk down the column's west side and taps each channel at its west mouth.
-From there it reaches the SRAM clock pins, which lie about 357 um into each channel, and the channel registers.
+The trunk splits in two twice, so the wire and the buffers from the clock pin to every tap are the same.
+Every sink belongs to the band of its nearest channel and to the west side, the channel or the east strip, and each of these parts gets a feed and a branch level below its tap.
 The east strip is fed over the SRAMs on Metal5.
+Clock gates stand at the level below the branches, each with a buffer beside it that drives its leaf buffers, because the gate cell is too weak for the wire to its flops.
+Ungated flops and the SRAM clock pins get the same three buffer levels, so every sink is nine cells (buffers and gates) from the pin.
+Branches whose sinks are clocked early are then padded with buffers at their inputs until the middle of their arrivals lies within 0.07 ns of the latest branch; in run r07 this put 4,591 of the 7,546 sinks ten to twelve cells from the pin.
+No driver in the tree has more than eight loads, which is the kit's fanout limit.
+
 Each lane tree stays inside its lane's band and is kept shallow, because lane input hold allows only about 1.0 ns of insertion at the capture flops before delay cells are needed.
+It has the same gate and leaf levels as the core tree, upper levels as needed, and one root buffer beside the clock pin.
+The trees are built by ``flow/clock_tree.tcl`` and ``flow/cts.tcl``, which find the sinks, gates and SRAMs by query.
+
+The core reset reaches 7,226 flops.
+Its net is given a buffer tree by location after global placement, with at most eight loads on each driver, because repair strings such a net as a chain of small buffers that misses recovery.
 
 Power grid
 ~~~~~~~~~~
@@ -564,10 +575,25 @@ Longer fragments are truncated when no page is free, and the truncations are cou
 Area and utilization
 ~~~~~~~~~~~~~~~~~~~~
 
-The standard cells take about 0.71 mm2 and the eight SRAMs 1.205 mm2 (685.49 x 219.77 um each).
-At the starting utilization of 52%, standard cells and macros over the L-shaped core, the core is (0.71 + 1.205) / 0.52 = 3.68 mm2.
-The L outline is 1,980 x 2,260 less 700 x 1,100, or 3.70 mm2.
-The utilization fixes the outline at RTL freeze.
+Starting utilization is the area of the standard cells and macros over the L-shaped core as the floorplan places them, with scan flops in place and before any buffering.
+At RTL freeze the standard cells take 0.904 mm2 (38,791 cells) and the eight SRAMs 1.205 mm2 (685.49 x 219.77 um each), so a starting utilization of 52% needs an L core of 4.06 mm2.
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Bounding box
+     - 2,080 x 2,370 um, 4,929,600 um2
+   * - L outline (bounding box less the 700 x 1,100 um notch)
+     - 4,159,600 um2
+   * - L core (10 um margin, snapped to rows and sites)
+     - 4,064,514 um2
+   * - Starting utilization over the L core
+     - 51.9%
+   * - Utilization over the L core after placement (r07)
+     - 54.1%
 
 Timing budgets
 ~~~~~~~~~~~~~~
