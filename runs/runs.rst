@@ -85,6 +85,16 @@ Runs
      - 0
      - 52,948
      - 2,273,233 (cells and SRAMs)
+   * - r08
+     - ca9df15
+     - routed, GDS, full sign-off (PASS)
+     - +0.199
+     - 0.000
+     - +0.057
+     - 0
+     - 0
+     - 52,949
+     - 2,273,311 (cells and SRAMs)
 
 Setup figures are at the slow corner in mode ``func`` with 5% derate and the setup uncertainty, with ideal clocks up to placement and from sign-off's own extraction for routed runs.
 Hold figures are the worst over modes and corners.
