@@ -253,3 +253,5 @@ Own checks on the final database, all pass, and each of their bad cases fails as
 
 Not run in this record: a stricter copy of the kit's antenna deck on the GDS (sign-off's antenna check passed).
 The core clock's skew in the own report (0.556 ns) is 44 ps inside its 0.6 ns limit, the smallest margin of the clock targets.
+
+A second ``signoff run signoff/marialite_ts.toml`` on the same build, without ``--record``, at commit 677b680 (which adds this record and the figures file), gave SIGNOFF PASS with 30 checks passed, the record check among them (23 of 23 figures within 2% of ``runs/signoff.csv``).

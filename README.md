@@ -31,6 +31,7 @@ The picture is the routed GDS of run r08, with the eight SRAMs in one column and
 
 Run r08 is `make signoff RUN=r08 SIGNOFF_RECORD=1` at commit ca9df15: the flow to GDS, the hand-off views, `signoff run` in full in both modes at the slow, typical and fast corners, and the own checks with their bad cases, all passing.
 Its stages up to detailed routing were built from an empty build folder for run r07 with the same scripts and reused by content.
+A plain `signoff run` on the same build at commit 677b680 also gave SIGNOFF PASS, with the record check comparing its figures against `runs/signoff.csv`.
 Run r06 is `make bench` at commit c3ef7ff, and r07 is the first full run on the resized outline, before the ECO stage.
 The run table and the records of the runs are in `runs/`.
 
