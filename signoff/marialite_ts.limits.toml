@@ -90,3 +90,19 @@ max = 0
 [[goal]]
 figure = "bench_lane_load_pct"
 min = 99
+
+# outline frozen with the RTL: bounding box of the L, 2,080 x 2,370 um
+[[goal]]
+figure = "die_area_um2"
+min = 4929600
+max = 4929600
+
+[[goal]]
+figure = "die_width_um"
+min = 2080
+max = 2080
+
+[[goal]]
+figure = "die_height_um"
+min = 2370
+max = 2370
