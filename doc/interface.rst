@@ -322,8 +322,40 @@ An unmapped address reads 0, and writes to it or to a read-only register are ign
      - Losses into a full elastic buffer. A run of consecutive lost words counts once.
 
 Counters are 32 bits wide and wrap.
-A read returns the value before the cycle's event.
-A clear and an event in the same cycle leave the counter at 1.
+Each counter counts in the core cycle given below.
+The register access is made in one core cycle (see Register port), and every counter treats an access in its counting cycle the same way: a read returns the count from before the event, and a clear leaves the counter at 1, so that the event is not lost.
+
+.. list-table:: Read or clear in the counting cycle
+   :header-rows: 1
+   :widths: 14 30 28 14 14
+
+   * - Kind
+     - Counters
+     - Counting cycle
+     - Read returns
+     - Clear leaves
+   * - Lane
+     - ``OVERFLOWS``, ``CRC_ERRORS``, ``DECODE_ERRORS``
+     - The word with the loss flag leaves the elastic buffer, or the checked word leaves the CRC check
+     - Count before
+     - 1
+   * - Deskew
+     - ``FRAGMENTS``, ``MARKERS_DISCARDED``, ``WORDS_DISCARDED`` (deskew part)
+     - The deskew releases or discards the marker or word
+     - Count before
+     - 1
+   * - Queue
+     - ``WORDS``, ``TRUNCATED``, ``WORDS_DISCARDED`` (queue part)
+     - The queue manager writes, closes or drops the word
+     - Count before
+     - 1
+   * - Output
+     - ``FRAMES``, ``WORDS``
+     - The word leaves the output pins with ``tx<n>_ready`` high
+     - Count before
+     - 1
+
+A deskew discard and a queue discard of the same lane in one cycle count once in ``WORDS_DISCARDED``.
 
 Requests that meet
 ------------------

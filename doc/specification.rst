@@ -89,6 +89,8 @@ The plan put the total at about 31,000 cells.
 Unit synthesis (Yosys, before buffering, ``DEPTH`` 14) gives about 32,700 cells, and the flat synthesis of the whole block gives 38,700 logic cells and 8,100 buffers at ``DEPTH`` 14.
 The difference from the plan is mostly flip-flops: the block has 9,786 of them, among which 1,403 are counters and configuration, 644 per queue manager (links, metadata and pointers) and 501 per output stage (ten-entry skid buffer and descriptor state).
 The planned size is therefore corrected to about 39,000 logic cells, and the outline follows from it at the freeze of the RTL.
+The size limit of sign-off is a ceiling of 62,000 cells, twice the first estimate, set on purpose because synthesis settings alone move the count by about half.
+The corrected size lies well within it.
 Every module is in its own file.
 SRAMs, clock gates and synchronizers are used only through their wrappers.
 
