@@ -75,14 +75,21 @@ set block [ord::get_db_block]
 set failures 0
 set rows [list]
 set extremes [list]
+set group_rows [list]
 foreach clock [dict keys $limits] {
   lassign [dict get $limits $clock] insertion_limit skew_limit
   set sinks [all_registers -clock $clock -clock_pins]
   set memory_sinks 0
   set earliest ""
   set latest ""
+  set groups [dict create]
   foreach pin $sinks {
     set arrival [get_property $pin arrival_max_rise]
+    set group [lindex [split [get_full_name $pin] .] 0]
+    if {[string first . [get_full_name $pin]] < 0} {
+      set group top
+    }
+    dict lappend groups $group $arrival
     if {[get_property [get_cells -of_objects $pin] is_memory]} {
       incr memory_sinks
     }
@@ -119,6 +126,15 @@ foreach clock [dict keys $limits] {
       [format %.3f $earliest] [format %.3f $latest] [format %.3f $skew] $insertion_limit $skew_limit]
     lappend extremes "$clock earliest $earliest_pin [format %.3f $earliest]"
     lappend extremes "$clock latest $latest_pin [format %.3f $latest]"
+    dict for {group arrivals} $groups {
+      set sorted [lsort -real $arrivals]
+      set total 0.0
+      foreach arrival $sorted {
+        set total [expr {$total + $arrival}]
+      }
+      lappend group_rows [list $clock $group [llength $sorted] [format %.3f [lindex $sorted 0]] \
+        [format %.3f [expr {$total / [llength $sorted]}]] [format %.3f [lindex $sorted end]]]
+    }
   }
   if {[llength $problems]} {
     incr failures
@@ -140,6 +156,15 @@ foreach row $rows {
 puts ""
 foreach line $extremes {
   puts $line
+}
+
+# sink groups by top-level instance, earliest first
+puts ""
+puts "sink groups, times in ns"
+set group_format "%-9s %-22s %6s %8s %8s %8s"
+puts [format $group_format clock group sinks earliest mean latest]
+foreach row [lsort -index 3 -real [lsort -index 0 $group_rows]] {
+  puts [format $group_format {*}$row]
 }
 puts ""
 if {$failures} {
