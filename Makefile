@@ -135,12 +135,14 @@ ci: bench model-check
 	$(MAKE) early
 	$(MAKE) check-floorplan check-floorplan-cases
 	$(MAKE) check-xcheck check-xcheck-cases check-scan-cases check-utilization-cases
+	$(MAKE) bench-probes bench-probes-cases
 
 .PHONY: model-check bench ci
 
 include flow/backend.mk
 include flow/views.mk
 include scripts/checks.mk
+include tb/probes.mk
 
 # layout picture of a database, by default the placed one
 PICTURE_DB ?= $(RESULTS)/5_place.odb

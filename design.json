@@ -50,7 +50,8 @@
       "+test=core_reset",
       "+test=registers",
       "+test=unspread",
-      "+test=pages"
+      "+test=pages",
+      "+test=skew"
     ]
   },
   "spec": "doc/specification.rst",

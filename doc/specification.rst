@@ -451,6 +451,9 @@ These are up to ``DEPTH/2`` words of skew, plus the words written while the rele
 So ``DEPTH`` >= ``DEPTH/2`` + 7, which holds for ``DEPTH`` >= 14.
 ``DEPTH`` takes even values from 14 to 24.
 At 14 the count leaves no spare word, but the stage count is rounded up from 6.48 words, and the unit simulations of the lane at 7 words of skew filled at most 12 of the 14 entries.
+The testbench's skew run brings the markers 7.04 words apart at the pins, with the early lane at the phase that fills its buffer most, and the early buffer then holds at most 11 words.
+The read pointer reaches the writer in at most two lane cycles in the RTL, one fewer than the table counts.
+Beyond the tolerance a lane whose marker is held one cycle after the others are released starts its own round late, and its buffer reached 13 of the 14 entries in that run.
 Each even step moves about 700 cells at synthesis (46,831 cells at 14, 48,232 at 16 and 52,072 at 24), not the 180 first estimated, because every buffer word is 36 flops with its clock gate and the deskew and head paths widen with it.
 This build uses 14, the value nearest to the planned size, so the skew tolerance is ``DEPTH/2`` = 7 words.
 

@@ -219,10 +219,14 @@ module marialite_ts_tb;
   endfunction
 
   // clocks
+  real core_period = 8.696;
+  real lane_edge_ns [4];
+
   initial begin
     real period;
     if (!$value$plusargs("period_ns=%f", period))
       period = 8.696;
+    core_period = period;
     forever begin
       #(period / 2.0);
       core_clk = ~core_clk;
@@ -366,6 +370,7 @@ module marialite_ts_tb;
     rx_flags[lane] = 4'b0001;
     forever begin
       @(posedge rx_clk[lane]);
+      lane_edge_ns[lane] = $realtime;
       if (!rx_rst_n[lane]) begin
         was_low = 1'b1;
         if (f != null) begin
@@ -428,28 +433,47 @@ module marialite_ts_tb;
   endtask
 
   // ready patterns
+  function automatic void drive_ready();
+    for (int o = 0; o < 4; o++) begin
+      if (ready_mode == 2) begin
+        tx_ready[o] = 1'b0;
+      end else if (ready_mode == 0 || (cycle + o * episode_length / 4) % episode_length >= busy_length) begin
+        tx_ready[o] = 1'b1;
+      end else begin
+        longint turn;
+        longint phase;
+        longint window;
+        turn = (cycle + 5 * o) / sweep_period;
+        phase = (cycle + 5 * o) % sweep_period;
+        window = (turn * sweep_step) % sweep_period;
+        if (((phase - window + sweep_period) % sweep_period) < sweep_width)
+          tx_ready[o] = 1'b0;
+        else
+          tx_ready[o] = random_range(0, 99) < ready_percent;
+      end
+    end
+  endfunction
+
+  real core_rise_ns = 0.0;
+
+  always @(posedge core_clk)
+    core_rise_ns = $realtime;
+
+  // Ready changes 1.5 ns after each core edge. While it is held high the
+  // process sleeps, because a wake-up in every core cycle costs simulation
+  // time in every run, and it resumes in the same cycle as it would have.
   initial begin
     forever begin
-      @(posedge core_clk);
-      #1.5;
-      for (int o = 0; o < 4; o++) begin
-        if (ready_mode == 2) begin
-          tx_ready[o] = 1'b0;
-        end else if (ready_mode == 0 || (cycle + o * episode_length / 4) % episode_length >= busy_length) begin
-          tx_ready[o] = 1'b1;
-        end else begin
-          longint turn;
-          longint phase;
-          longint window;
-          turn = (cycle + 5 * o) / sweep_period;
-          phase = (cycle + 5 * o) % sweep_period;
-          window = (turn * sweep_step) % sweep_period;
-          if (((phase - window + sweep_period) % sweep_period) < sweep_width)
-            tx_ready[o] = 1'b0;
-          else
-            tx_ready[o] = random_range(0, 99) < ready_percent;
+      if (ready_mode == 0 && tx_ready == 4'hF) begin
+        wait (ready_mode != 0);
+        if ($realtime - core_rise_ns < 1.5) begin
+          #(core_rise_ns + 1.5 - $realtime);
+          drive_ready();
         end
       end
+      @(posedge core_clk);
+      #1.5;
+      drive_ready();
     end
   end
 
@@ -2163,6 +2187,697 @@ module marialite_ts_tb;
           fail($sformatf("input %0d: no word of test mode interval %0d was judged", lane, interval));
   endtask
 
+`ifdef BENCH_PROBES
+  // Probes into the design for figures that the ports cannot show. This
+  // build is never the sign-off bench, which must stay at the ports.
+  int elastic_depth;
+  int elastic_limit;
+  int slot_latency_limit;
+  int counter_attempts;
+  int counter_aim;
+  int elastic_peak [4];
+  real elastic_peak_ns [4];
+  real elastic_split_ns = 1.0e18;
+  int elastic_split_peak [2] = '{0, 0};
+  bit elastic_refused [4];
+
+  initial begin
+    elastic_depth = dut.DEPTH;
+    if (!$value$plusargs("elastic_limit=%d", elastic_limit))
+      elastic_limit = elastic_depth;
+    if (!$value$plusargs("slot_latency_limit=%d", slot_latency_limit))
+      slot_latency_limit = FIRST_WORD_LIMIT;
+    // a deliberate miss of the aim, for the failing case of the counter run
+    if (!$value$plusargs("counter_attempts=%d", counter_attempts))
+      counter_attempts = 10;
+    if (!$value$plusargs("counter_aim=%d", counter_aim))
+      counter_aim = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      elastic_peak[lane] = 0;
+      elastic_refused[lane] = 1'b0;
+    end
+  end
+
+  // buffer pointers count modulo 2 x DEPTH, a lap bit over the word address
+  function automatic int pointer_index(bit lap, int address);
+    return lap ? elastic_depth + address : address;
+  endfunction
+
+  function automatic int gray_index(bit [7:0] code);
+    int width;
+    bit [7:0] position;
+    width = $clog2(elastic_depth);
+    position = 8'h00;
+    position[width - 1] = code[width - 1];
+    for (int index = width - 2; index >= 0; index--)
+      position[index] = position[index + 1] ^ code[index];
+    if (code[width])
+      return pointer_index(1'b1, elastic_depth - 1 - int'(position));
+    return pointer_index(1'b0, int'(position));
+  endfunction
+
+  // Words held as the writer sees them: its own pointer against the
+  // synchronized read pointer. A word that arrives while the buffer is full
+  // counts one more, so a loss shows as DEPTH + 1.
+  function automatic void note_elastic(int lane, bit lap, bit [7:0] address, bit [7:0] read_gray, bit full, bit valid);
+    int words;
+    words = (pointer_index(lap, int'(address)) - gray_index(read_gray) + 2 * elastic_depth) % (2 * elastic_depth);
+    if (full && valid) begin
+      words++;
+      if (!elastic_refused[lane])
+        $display("lane %0d: word lost into the full elastic buffer at %0.3f ns (write pointer %0d, read pointer seen %0d)",
+                 lane, $realtime, pointer_index(lap, int'(address)), gray_index(read_gray));
+      elastic_refused[lane] = 1'b1;
+    end
+    if (words > elastic_peak[lane]) begin
+      elastic_peak[lane] = words;
+      elastic_peak_ns[lane] = $realtime;
+    end
+    if (words > elastic_split_peak[$realtime >= elastic_split_ns])
+      elastic_split_peak[$realtime >= elastic_split_ns] = words;
+  endfunction
+
+  always @(negedge rx_clk[0])
+    note_elastic(0, dut.u_lane0.u_buffer.write_lap_q, 8'(dut.u_lane0.u_buffer.write_address_q),
+                 8'(dut.u_lane0.u_buffer.read_gray_synced), dut.u_lane0.u_buffer.full, dut.u_lane0.u_buffer.write_valid);
+  always @(negedge rx_clk[1])
+    note_elastic(1, dut.u_lane1.u_buffer.write_lap_q, 8'(dut.u_lane1.u_buffer.write_address_q),
+                 8'(dut.u_lane1.u_buffer.read_gray_synced), dut.u_lane1.u_buffer.full, dut.u_lane1.u_buffer.write_valid);
+  always @(negedge rx_clk[2])
+    note_elastic(2, dut.u_lane2.u_buffer.write_lap_q, 8'(dut.u_lane2.u_buffer.write_address_q),
+                 8'(dut.u_lane2.u_buffer.read_gray_synced), dut.u_lane2.u_buffer.full, dut.u_lane2.u_buffer.write_valid);
+  always @(negedge rx_clk[3])
+    note_elastic(3, dut.u_lane3.u_buffer.write_lap_q, 8'(dut.u_lane3.u_buffer.write_address_q),
+                 8'(dut.u_lane3.u_buffer.read_gray_synced), dut.u_lane3.u_buffer.full, dut.u_lane3.u_buffer.write_valid);
+
+  // Slot boundaries. In the last cycle of a slot the read issue already
+  // serves the next slot's queues, and the boundary is the next core edge,
+  // which loads the read address register.
+  longint boundary_cycle [$];
+  int boundary_length [$];
+  int boundary_source [4][$];
+  bit boundary_data [4][$];
+
+  function automatic void note_boundary(int source, bit [1:0] queue, bit ready);
+    boundary_source[queue].push_back(source);
+    boundary_data[queue].push_back(ready);
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (core_rst_n && dut.u_slot.count_q == 9'd1) begin
+      boundary_cycle.push_back(cycle + 1);
+      boundary_length.push_back(int'(dut.u_slot.slot_length));
+      note_boundary(0, dut.u_queue0.read_queue_q, dut.u_queue0.word_ready | dut.u_queue0.finish_ready);
+      note_boundary(1, dut.u_queue1.read_queue_q, dut.u_queue1.word_ready | dut.u_queue1.finish_ready);
+      note_boundary(2, dut.u_queue2.read_queue_q, dut.u_queue2.word_ready | dut.u_queue2.finish_ready);
+      note_boundary(3, dut.u_queue3.read_queue_q, dut.u_queue3.word_ready | dut.u_queue3.finish_ready);
+    end
+  end
+
+  // register accesses and the events of one watched counter, by core cycle
+  longint access_cycle [$];
+  bit [7:0] access_address [$];
+  bit access_write [$];
+  bit watch_output = 1'b0;
+  int watch_index = -1;
+  longint event_cycle [$];
+
+  always @(negedge core_clk) begin
+    if (dut.u_regs.access_q) begin
+      access_cycle.push_back(cycle);
+      access_address.push_back(dut.u_regs.address_q);
+      access_write.push_back(dut.u_regs.write_q);
+    end
+    if (watch_index >= 0 && (watch_output ? dut.u_regs.output_event[watch_index] : dut.u_regs.lane_event[watch_index]))
+      event_cycle.push_back(cycle);
+  end
+
+  // From each slot boundary to the first word of the slot at the output pin,
+  // for slots whose queue holds data at the boundary, with ready high.
+  task automatic slot_latency_report();
+    frame_record by_output [4][$];
+    int measured;
+    int over;
+    int worst;
+    int best;
+    int latency;
+    int index;
+    longint boundary;
+    foreach (frames[k])
+      by_output[frames[k].out].push_back(frames[k]);
+    measured = 0;
+    over = 0;
+    worst = -1;
+    best = 1 << 30;
+    foreach (boundary_cycle[m]) begin
+      boundary = boundary_cycle[m];
+      for (int o = 0; o < 4; o++) begin
+        if (m >= boundary_data[o].size() || !boundary_data[o][m])
+          continue;
+        if (!ready_high_between(o, boundary - recovery_cycles(boundary_length[m]), boundary + slot_latency_limit + 1))
+          continue;
+        if (boundary + boundary_length[m] + 4 > cycle - 200)
+          continue;
+        index = 0;
+        while (index < by_output[o].size() &&
+               (by_output[o][index].first_cycle < boundary || by_output[o][index].source != boundary_source[o][m]))
+          index++;
+        if (index == by_output[o].size() || by_output[o][index].first_cycle > boundary + boundary_length[m] + 3) begin
+          fail($sformatf("output %0d: no frame of input %0d in the slot from boundary %0d, though its queue held data",
+                         o, boundary_source[o][m], boundary));
+          continue;
+        end
+        latency = int'(by_output[o][index].first_cycle - boundary);
+        measured++;
+        if (latency > worst)
+          worst = latency;
+        if (latency < best)
+          best = latency;
+        if (latency > slot_latency_limit) begin
+          over++;
+          if (over <= 3)
+            fail($sformatf("output %0d: first word of the slot from boundary %0d at the pin after %0d cycles, limit %0d",
+                           o, boundary, latency, slot_latency_limit));
+        end
+      end
+    end
+    $display("slot latency: %0d output slots with data at the boundary, at %0d boundaries, %0d to %0d cycles",
+             measured, boundary_cycle.size(), best, worst);
+    if (over > 0)
+      fail($sformatf("%0d output slots over the slot latency limit of %0d cycles", over, slot_latency_limit));
+    if (measured == 0)
+      fail("no slot had data at its boundary, so the slot latency was not measured");
+    $display("FIGURE max_slot_latency_cycles %0d", worst);
+  endtask
+
+  task automatic elastic_report();
+    int worst;
+    int worst_lane;
+    worst = 0;
+    worst_lane = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      $display("lane %0d: elastic buffer peak %0d of %0d words at %0.3f ns", lane, elastic_peak[lane], elastic_depth, elastic_peak_ns[lane]);
+      if (elastic_peak[lane] > worst) begin
+        worst = elastic_peak[lane];
+        worst_lane = lane;
+      end
+    end
+    $display("FIGURE elastic_peak_words %0d", worst);
+    if (worst > elastic_limit)
+      fail($sformatf("elastic buffer of lane %0d reached %0d words, limit %0d", worst_lane, worst, elastic_limit));
+  endtask
+
+  // Register access aimed at one core cycle. The request is raised in cycle
+  // at - 3, so the synchronizer passes it and the access is made in cycle at.
+  task automatic aimed_access(bit write, bit [7:0] address, bit [31:0] value, longint at, output bit [31:0] result, output bit launched);
+    int waited;
+    launched = 1'b0;
+    result = 32'h0;
+    @(negedge core_clk);
+    while (cycle < at - 3)
+      @(negedge core_clk);
+    if (cycle != at - 3)
+      return;
+    reg_addr = address;
+    reg_write = write;
+    reg_wdata = value;
+    #0.5;
+    reg_req = 1'b1;
+    launched = 1'b1;
+    waited = 0;
+    while (reg_ack !== 1'b1 && waited < 100) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    result = reg_rdata;
+    reg_req = 1'b0;
+    while (reg_ack !== 1'b0 && waited < 200) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (waited >= 100)
+      fail($sformatf("aimed access to %02h got no handshake", address));
+    if (!write) begin
+      last_read_value = result;
+      read_value_valid = 1'b1;
+    end
+  endtask
+
+  function automatic int events_between(longint first, longint last);
+    int count;
+    count = 0;
+    foreach (event_cycle[index])
+      if (event_cycle[index] > first && event_cycle[index] < last)
+        count++;
+    return count;
+  endfunction
+
+  function automatic bit event_in(longint at);
+    foreach (event_cycle[index])
+      if (event_cycle[index] == at)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic longint last_access(bit [7:0] address, bit write);
+    for (int index = access_cycle.size() - 1; index >= 0; index--)
+      if (access_address[index] == address && access_write[index] == write)
+        return access_cycle[index];
+    return -1;
+  endfunction
+
+  // first lane 0 edge from at_ns on whose word index lands clear of core edges
+  function automatic real clear_edge(real at_ns, int index);
+    real candidate;
+    candidate = lane_edge_after(0, at_ns);
+    while (!clear_of_core(candidate + (index + 2) * lane_period[0]))
+      candidate += lane_period[0];
+    return candidate;
+  endfunction
+
+  bit [31:0] counter_number = 32'h0C0C_0000;
+
+  // One counted event, and the core cycle in which it is expected.
+  // kind 0: CRC_ERRORS of lane 0, 1: FRAGMENTS of lane 0, 2: TRUNCATED of lane 0, 3: FRAMES of an output.
+  task automatic counter_event(int kind, int output_index, int correction, output longint expected);
+    fragment f;
+    real marker_edge;
+    case (kind)
+      0: begin
+        marker_edge = clear_edge($realtime + 200.0, 23);
+        f = make_fragment(0, counter_number, 24);
+        set_crc_bad(f);
+        // the end word is written, synchronized, held, streamed and checked
+        expected = core_edges_upto(marker_edge + 25 * lane_period[0]) + 5;
+      end
+      1: begin
+        marker_edge = clear_edge($realtime + 200.0, 0);
+        f = make_fragment(0, counter_number, 24);
+        // the marker is written, synchronized, held, voted and released
+        expected = core_edges_upto(marker_edge + 2 * lane_period[0]) + 5;
+      end
+      2: begin
+        marker_edge = clear_edge($realtime + 200.0 + 40 * lane_period[0], 0) - 40 * lane_period[0];
+        f = make_fragment(0, counter_number, 24);
+        set_no_end(f);
+        f.start_ns = marker_edge - 1.0;
+        lane_plan[0].push_back(f);
+        counter_number++;
+        // the next marker closes the fragment from the head register
+        f = make_fragment(0, counter_number, 24);
+        marker_edge += 40 * lane_period[0];
+        expected = core_edges_upto(marker_edge + 2 * lane_period[0]) + 4;
+      end
+      default: begin
+        // numbers are skipped until the timeframe goes to the watched output
+        while (map_dest(counter_number) != output_index)
+          counter_number++;
+        marker_edge = lane_edge_after(0, $realtime + 200.0);
+        f = make_fragment(0, counter_number, 12);
+        expected = -1;
+      end
+    endcase
+    f.start_ns = marker_edge - 1.0;
+    lane_plan[0].push_back(f);
+    counter_number++;
+    if (kind == 3) begin
+      // a frame of twelve words: its CRC leaves the pin 13 cycles after its first word
+      @(negedge core_clk);
+      while (!(tx_valid[output_index] && tx_start[output_index]))
+        @(negedge core_clk);
+      expected = cycle + 14;
+    end
+    expected += correction;
+  endtask
+
+  // a read or a clear in the cycle of a counted event, tried until the two meet
+  task automatic counter_case(int kind, bit clear);
+    string names [4] = '{"lane 0 CRC_ERRORS", "lane 0 FRAGMENTS", "lane 0 TRUNCATED", "FRAMES of output"};
+    int index [4] = '{CRC_ERRORS, FRAGMENTS, TRUNCATED, 0};
+    bit [7:0] address;
+    bit [31:0] value;
+    bit [31:0] later;
+    bit launched;
+    longint expected;
+    longint cleared;
+    longint access;
+    int correction;
+    int nearest;
+    int output_index;
+    int previous;
+    bit met;
+    string name;
+    output_index = 1;
+    name = kind == 3 ? $sformatf("%s %0d", names[kind], output_index) : names[kind];
+    address = kind == 3 ? output_counter(output_index, 0) : lane_counter(0, index[kind]);
+    watch_output = kind == 3;
+    watch_index = kind == 3 ? 2 * output_index : index[kind];
+    event_cycle.delete();
+
+    // start from two counted events
+    reg_write_task(address, 32'h0);
+    cleared = last_access(address, 1'b1);
+    for (int k = 0; k < 2; k++) begin
+      counter_event(kind, output_index, 0, expected);
+      wait_cycles(kind == 3 ? 300 : 200);
+    end
+
+    correction = counter_aim;
+    met = 1'b0;
+    for (int attempt = 1; attempt <= counter_attempts && !met; attempt++) begin
+      counter_event(kind, output_index, correction, expected);
+      aimed_access(clear, address, 32'hFFFF_FFFF, expected, value, launched);
+      wait_cycles(kind == 3 ? 300 : 200);
+      access = last_access(address, clear);
+      if (!launched || access < 0)
+        continue;
+      previous = (event_in(cleared) ? 1 : 0) + events_between(cleared, access);
+      if (!clear && value != previous)
+        fail($sformatf("%s: read in cycle %0d returned %0d, expected %0d", name, access, value, previous));
+      if (!event_in(access)) begin
+        // aim again by the nearest event that the probes saw
+        nearest = 40;
+        foreach (event_cycle[k])
+          if (event_cycle[k] - access < 40 && access - event_cycle[k] < 40 &&
+              (nearest == 40 || (event_cycle[k] - access) * (event_cycle[k] - access) < nearest * nearest))
+            nearest = int'(event_cycle[k] - access);
+        if (nearest != 40)
+          correction += nearest;
+        if (verbose)
+          $display("%s: access in cycle %0d met no event, correction %0d", name, access, correction);
+        if (clear)
+          cleared = access;
+        continue;
+      end
+      met = 1'b1;
+      reg_read_task(address, later);
+      if (clear) begin
+        if (later != 1 + events_between(access, last_access(address, 1'b0)))
+          fail($sformatf("%s: cleared in the cycle of an event, then reads %0d, expected 1", name, later));
+        $display("counter case %s, clear in the cycle of an event (cycle %0d, attempt %0d): reads %0d after, expected 1",
+                 name, access, attempt, later);
+      end else begin
+        if (value != previous)
+          fail($sformatf("%s: read in the cycle of an event returned %0d, expected %0d, the value before the event", name, value, previous));
+        if (later != previous + 1 + events_between(access, last_access(address, 1'b0)))
+          fail($sformatf("%s: reads %0d after the event, expected %0d", name, later, previous + 1));
+        $display("counter case %s, read in the cycle of an event (cycle %0d, attempt %0d): returned %0d, then %0d, expected %0d and %0d",
+                 name, access, attempt, value, later, previous, previous + 1);
+      end
+    end
+    if (!met && clear)
+      fail($sformatf("%s: no clear ever met a counted event in its cycle", name));
+    if (!met && !clear)
+      fail($sformatf("%s: no read ever met a counted event in its cycle", name));
+    watch_index = -1;
+  endtask
+
+  task automatic test_counters();
+    reg_write_task(ADDRESS_SLOT_LENGTH, 64);
+    // lane 0 alone, so each release follows its own marker
+    reg_write_task(ADDRESS_LANE_ENABLE, 32'h1);
+    for (int kind = 0; kind < 4; kind++)
+      for (int clear = 0; clear < 2; clear++)
+        counter_case(kind, clear[0]);
+    drain("counter cases");
+  endtask
+
+  task automatic probe_report();
+    slot_latency_report();
+    elastic_report();
+  endtask
+`endif
+
+  // skew at the tolerance and beyond
+  // deskew round at DEPTH 14, in core cycles
+  localparam int ROUND_CYCLES = 12;
+  localparam real WORD_NS = 12.5;
+  // a timeframe counts as at the tolerance when its skew exceeds it by at most this much
+  localparam real TOLERANCE_EXCESS_NS = 0.5;
+  localparam int SKEW_FRAGMENT = 64;
+
+  function automatic real lane_edge_after(int lane, real at_ns);
+    real steps;
+    if (at_ns <= lane_edge_ns[lane])
+      return lane_edge_ns[lane];
+    steps = $ceil((at_ns - lane_edge_ns[lane]) / lane_period[lane] - 1.0e-6);
+    return lane_edge_ns[lane] + steps * lane_period[lane];
+  endfunction
+
+  function automatic longint core_edges_upto(real at_ns);
+    return longint'($floor(at_ns / core_period + 0.5));
+  endfunction
+
+  function automatic real core_phase(real at_ns);
+    return at_ns - (core_edges_upto(at_ns) - 0.5) * core_period;
+  endfunction
+
+  // a word driven from a lane edge is captured one lane cycle later and written the cycle after
+  function automatic real write_ns(int lane, real at_edge_ns);
+    return at_edge_ns + 2.0 * lane_period[lane];
+  endfunction
+
+  // a write within 0.3 ns of a core edge would leave the synchronizer outcome to a race
+  function automatic bit clear_of_core(real at_ns);
+    real phase;
+    phase = core_phase(at_ns);
+    return phase > 0.3 && phase < core_period - 0.3;
+  endfunction
+
+  // Markers of one timeframe. Lanes 0 and 2 (fast) lead, the late lane (slow)
+  // trails lane 0 by at least target_ns, or by less with trail set, and the
+  // other slow lane sits about 4 words behind lane 0. Lanes 2 and the middle
+  // one move on by an edge or two where their write would meet a core edge.
+  function automatic bit skew_markers(real early_ns, real target_ns, int late, bit trail, output real edges [4]);
+    int middle;
+    middle = late == 1 ? 3 : 1;
+    edges[0] = early_ns;
+    edges[2] = lane_edge_after(2, early_ns);
+    edges[middle] = lane_edge_after(middle, early_ns + 4 * WORD_NS);
+    edges[late] = lane_edge_after(late, early_ns + target_ns);
+    if (trail)
+      edges[late] -= lane_period[late];
+    for (int step = 0; step < 2; step++) begin
+      if (!clear_of_core(write_ns(2, edges[2])))
+        edges[2] += lane_period[2];
+      if (!clear_of_core(write_ns(middle, edges[middle])))
+        edges[middle] += lane_period[middle];
+    end
+    for (int lane = 0; lane < 4; lane++)
+      if (!clear_of_core(write_ns(lane, edges[lane])))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // The late marker waits longest when its write lands just after a core
+  // edge, which the synchronizer then misses by almost a whole cycle.
+  function automatic bit late_worst(real edges [4], int late);
+    return core_phase(write_ns(late, edges[late])) < 1.5;
+  endfunction
+
+  // core cycles between the first held marker and the late one
+  function automatic int head_distance(real edges [4], int late);
+    longint first;
+    first = 64'h7FFF_FFFF_FFFF_FFFF;
+    for (int lane = 0; lane < 4; lane++)
+      if (lane != late && core_edges_upto(write_ns(lane, edges[lane])) < first)
+        first = core_edges_upto(write_ns(lane, edges[lane]));
+    return int'(core_edges_upto(write_ns(late, edges[late])) - first);
+  endfunction
+
+  // the next timeframe starts once every fragment of this one is sent
+  function automatic real skew_next_ns(real edges [4]);
+    real last;
+    last = edges[0];
+    for (int lane = 1; lane < 4; lane++)
+      if (edges[lane] > last)
+        last = edges[lane];
+    return last + (SKEW_FRAGMENT + 12) * WORD_NS;
+  endfunction
+
+  function automatic real marker_spread(fragment group [$]);
+    real first;
+    real last;
+    first = group[0].marker_ns;
+    last = first;
+    foreach (group[index]) begin
+      if (group[index].marker_ns < first)
+        first = group[index].marker_ns;
+      if (group[index].marker_ns > last)
+        last = group[index].marker_ns;
+    end
+    return last - first;
+  endfunction
+
+  function automatic void plan_markers(bit [31:0] number, real edges [4], int late, bit discard, ref fragment group [$]);
+    fragment f;
+    for (int lane = 0; lane < 4; lane++) begin
+      f = make_fragment(lane, number, SKEW_FRAGMENT);
+      f.start_ns = edges[lane] - 1.0;
+      if (lane == late && discard)
+        f.kind = EXPECT_DISCARD;
+      lane_plan[lane].push_back(f);
+      group.push_back(f);
+    end
+  endfunction
+
+  task automatic test_skew();
+    real start;
+    real from;
+    real early;
+    real drift_ns;
+    real edges [4];
+    real spread;
+    real tolerance_skew;
+    real beyond_low;
+    real beyond_high;
+    int late;
+    int distance;
+    int exact;
+    int timeframes;
+    int discarded;
+    int aligned;
+    bit found;
+    bit [31:0] number;
+    fragment group [$];
+    int group_kind [$];
+    int group_late [$];
+    int wanted [3] = '{ROUND_CYCLES + 1, ROUND_CYCLES - 1, ROUND_CYCLES};
+    number = 32'h7E00_0000;
+    reg_write_task(ADDRESS_SLOT_LENGTH, 32);
+
+    // The fast and the slow lane clocks slip by one word in drift_ns, so the
+    // run takes a whole turn of their phase. A timeframe takes the pair of
+    // edges at the tolerance when the slip offers one, and else trails by up
+    // to one word less, so the skew walks up to the tolerance and onto it.
+    drift_ns = lane_period[0] * lane_period[1] / (lane_period[1] - lane_period[0]);
+    start = $realtime + 500.0;
+    from = start;
+    exact = 0;
+    timeframes = 0;
+    while (timeframes < 64 && (from - start < drift_ns + 2000.0 || exact < 2)) begin
+      found = 1'b0;
+      for (int k = 0; k < 128 && !found; k++) begin
+        early = lane_edge_after(0, from) + k * lane_period[0];
+        for (int side = 0; side < 2 && !found; side++) begin
+          late = side == 0 ? 1 : 3;
+          if (skew_markers(early, SKEW_WORDS * WORD_NS, late, 1'b0, edges) && late_worst(edges, late) &&
+              edges[late] - edges[0] <= SKEW_WORDS * WORD_NS + TOLERANCE_EXCESS_NS)
+            found = 1'b1;
+        end
+      end
+      if (found) begin
+        exact++;
+      end else begin
+        late = timeframes % 2 == 0 ? 1 : 3;
+        for (int k = 0; k < 128 && !found; k++) begin
+          early = lane_edge_after(0, from) + k * lane_period[0];
+          found = skew_markers(early, SKEW_WORDS * WORD_NS, late, 1'b1, edges) && late_worst(edges, late);
+        end
+      end
+      if (!found) begin
+        fail("no lane edges fit a timeframe at the tolerated skew");
+        break;
+      end
+      plan_markers(number, edges, late, 1'b0, group);
+      group_kind.push_back(0);
+      group_late.push_back(late);
+      number++;
+      timeframes++;
+      from = skew_next_ns(edges);
+    end
+    $display("skew at the tolerance: %0d timeframes over %0.1f us, %0d at 7 words or more, lane clocks slip one word in %0.1f us",
+             timeframes, (from - start) / 1000.0, exact, drift_ns / 1000.0);
+
+`ifdef BENCH_PROBES
+    elastic_split_ns = from;
+`endif
+
+    // Beyond the tolerance the late marker is aligned only if it is held at
+    // most ROUND_CYCLES core cycles after the first one. Markers 8 to 9 words
+    // apart reach the heads 11 to 13 cycles apart, depending on the phase.
+    discarded = 0;
+    aligned = 0;
+    for (int n = 0; n < 8; n++) begin
+      real slip [2];
+      early = lane_edge_after(0, from);
+      for (int side = 0; side < 2; side++)
+        slip[side] = lane_edge_after(side == 0 ? 1 : 3, early + 8 * WORD_NS) - early - 8 * WORD_NS;
+      // even timeframes take the slow lane nearer 8 words, odd ones the farther
+      if ((slip[0] < slip[1]) == (n % 2 == 0))
+        late = 1;
+      else
+        late = 3;
+      // a miss by one cycle is taken first, then a clear hit, then the last cycle of the round
+      found = 1'b0;
+      distance = 0;
+      foreach (wanted[preferred])
+        for (int k = 0; k < 128 && !found; k++) begin
+          early = lane_edge_after(0, from) + k * lane_period[0];
+          if (skew_markers(early, 8 * WORD_NS, late, 1'b0, edges)) begin
+            distance = head_distance(edges, late);
+            found = distance == wanted[preferred];
+          end
+        end
+      if (!found) begin
+        fail("no lane edges fit a timeframe at 8 words of skew");
+        break;
+      end
+      plan_markers(number, edges, late, distance > ROUND_CYCLES, group);
+      group_kind.push_back(distance > ROUND_CYCLES ? 2 : 1);
+      group_late.push_back(late);
+      if (distance > ROUND_CYCLES)
+        discarded++;
+      else
+        aligned++;
+      number++;
+      from = skew_next_ns(edges);
+    end
+    if (discarded == 0)
+      fail("no late marker beyond the tolerance missed its deskew round");
+    drain("skew");
+    check_counters("skew");
+
+    // skew as seen at the pins
+    tolerance_skew = 0.0;
+    beyond_low = 1.0e9;
+    beyond_high = 0.0;
+    foreach (group_kind[index]) begin
+      fragment timeframe [$];
+      for (int lane = 0; lane < 4; lane++) begin
+        fragment f;
+        f = group[4 * index + lane];
+        timeframe.push_back(f);
+        if (f.marker_ns - f.start_ns > 1.01 || f.marker_ns - f.start_ns < 0.99)
+          fail($sformatf("lane %0d sent marker %08h at %0.3f ns, planned at %0.3f ns", lane, f.number, f.marker_ns, f.start_ns + 1.0));
+      end
+      spread = marker_spread(timeframe) / WORD_NS;
+      if (verbose && group_kind[index] == 2)
+        $display("timeframe %08h: %0.3f words, late lane %0d discarded", timeframe[0].number, spread, group_late[index]);
+      else if (verbose)
+        $display("timeframe %08h: %0.3f words, late lane %0d", timeframe[0].number, spread, group_late[index]);
+      if (group_kind[index] == 0) begin
+        if (spread > tolerance_skew)
+          tolerance_skew = spread;
+        if (spread > SKEW_WORDS + TOLERANCE_EXCESS_NS / WORD_NS)
+          fail($sformatf("timeframe %08h has %0.3f words of skew, beyond the tolerance", timeframe[0].number, spread));
+      end else begin
+        if (spread < beyond_low)
+          beyond_low = spread;
+        if (spread > beyond_high)
+          beyond_high = spread;
+      end
+    end
+    $display("skew beyond the tolerance: %0d timeframes at %0.2f to %0.2f words, %0d late fragments discarded, %0d aligned",
+             discarded + aligned, beyond_low, beyond_high, discarded, aligned);
+`ifdef BENCH_PROBES
+    $display("elastic buffer peak: %0d words at the tolerance, %0d beyond it", elastic_split_peak[0], elastic_split_peak[1]);
+`endif
+    $display("FIGURE max_skew_words %0.2f", tolerance_skew);
+    if (tolerance_skew < SKEW_WORDS)
+      fail($sformatf("largest skew at the tolerance is %0.2f words, below %0d", tolerance_skew, SKEW_WORDS));
+  endtask
+
   // main
   initial begin
     int seed;
@@ -2208,10 +2923,17 @@ module marialite_ts_tb;
       "registers": test_registers();
       "unspread": test_unspread();
       "pages": test_pages();
+      "skew": test_skew();
+`ifdef BENCH_PROBES
+      "counters": test_counters();
+`endif
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
     final_checks();
+`ifdef BENCH_PROBES
+    probe_report();
+`endif
     $display("FIGURE cycles %0d", cycle);
     if (error_count > 0)
       $display("BENCH FAIL %0d errors", error_count);
