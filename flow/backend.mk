@@ -6,7 +6,7 @@ CTS_SETTINGS := CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MACRO_CLUSTER_SIZE CTS
 GRT_SETTINGS := ROUTE_LAYER_ADJUSTMENTS ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_RATIO_MARGIN FILL_CELLS \
   SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN NUM_CORES
 ROUTE_SETTINGS := ROUTE_END_ITERATION ANTENNA_CELL ANTENNA_ITERATIONS NUM_CORES
-REPAIR_SETTINGS := ROUTE_LAYER_ADJUSTMENTS ROUTE_REPAIR_MARGIN ROUTE_REPAIR_SETUP_MARGIN HOLD_SLACK_MARGIN \
+REPAIR_SETTINGS := ROUTE_LAYER_ADJUSTMENTS ROUTE_REPAIR_MARGIN ROUTE_REPAIR_SETUP_MARGIN ROUTE_REPAIR_HOLD_MARGIN \
   FILL_CELLS ROUTE_END_ITERATION ANTENNA_CELL ANTENNA_ITERATIONS NUM_CORES
 ECO_SETTINGS := ECO_MARGIN ROUTE_LAYER_ADJUSTMENTS FILL_CELLS ROUTE_END_ITERATION ANTENNA_CELL ANTENNA_ITERATIONS NUM_CORES
 FINISH_SETTINGS := SRAM_NAME
@@ -14,7 +14,7 @@ FINISH_SETTINGS := SRAM_NAME
 $(eval $(call stage_key,stitch,flow/stitch.tcl $(COMMON) $(CONSTRAINTS),$(STITCH_SETTINGS),place))
 $(eval $(call stage_key,cts,flow/cts.tcl flow/clock_tree.tcl $(COMMON) $(CONSTRAINTS),$(CTS_SETTINGS),stitch))
 $(eval $(call stage_key,grt,flow/global_route.tcl $(COMMON) $(CONSTRAINTS),$(GRT_SETTINGS),cts))
-$(eval $(call stage_key,route,flow/route.tcl $(COMMON),$(ROUTE_SETTINGS),grt))
+$(eval $(call stage_key,route,flow/route.tcl flow/reroute.tcl $(COMMON),$(ROUTE_SETTINGS),grt))
 $(eval $(call stage_key,extract,flow/extract.tcl $(COMMON),,route))
 $(eval $(call stage_key,repair,flow/route_repair.tcl flow/reroute.tcl flow/corner_report.tcl $(COMMON) $(CONSTRAINTS),$(REPAIR_SETTINGS),extract))
 $(eval $(call stage_key,extract_repair,flow/extract.tcl $(COMMON),ECO_MARGIN,repair))
@@ -119,3 +119,57 @@ signoff: gds layout-image views
 	exit $$status
 
 .PHONY: signoff
+
+# strict antenna deck
+# The kit's deck counts a diode that only a higher metal joins, so it
+# passes most nets that cross the block's edge. Its run-time copy counts a
+# diode on a layer only where the layers up to it reach the diode, and
+# holds every gate to the limit without one. A ratio up to ANTENNA_ALLOWANCE
+# percent over the deck's limit (220 on metal) may stand.
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_BUILD := $(BUILD)/antenna
+ANTENNA_DECK := $(ANTENNA_BUILD)/antenna_strict.drc
+ANTENNA_ALLOWANCE := 10
+ANTENNA_THREADS ?= $(NUM_CORES)
+
+# $(call antenna_deck,gds,top cell,report)
+define antenna_deck
+klayout -b -r $(ANTENNA_DECK) -rd input=$(abspath $(1)) -rd topcell=$(2) \
+  -rd report=$(abspath $(3)) -rd threads=$(ANTENNA_THREADS)
+endef
+
+
+
+.PHONY: antenna-strict antenna-strict-case
+
+$(ANTENNA_DECK): $(ANTENNA_DECKS)/antenna.drc
+	@mkdir -p $(@D)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $< > $@.tmp
+	@for pattern in "put('has_diode', 0)" '{ "d" => diode, var =>' 'area(d) > 0.16 ? 0 : area(#{var})' "script_dir = '"; do \
+	  if [ "$$(grep -cF "$$pattern" $@.tmp)" -ne 1 ]; then echo "$< no longer matches the strict edit at '$$pattern'"; exit 1; fi; \
+	done
+	mv $@.tmp $@
+
+antenna-strict: $(RESULTS)/final.gds $(ANTENNA_DECK)
+	rm -f $(ANTENNA_BUILD)/antenna.lyrdb
+	$(call antenna_deck,$<,$(DESIGN_NAME),$(ANTENNA_BUILD)/antenna.lyrdb) > $(ANTENNA_BUILD)/antenna.log 2>&1 \
+	  || { tail -20 $(ANTENNA_BUILD)/antenna.log; echo "the strict antenna deck failed"; exit 1; }
+	$(PYTHON_EXE) scripts/antenna_summary.py $(ANTENNA_BUILD)/antenna.lyrdb $(DESIGN_NAME) $(ANTENNA_ALLOWANCE) \
+	  | tee $(ANTENNA_BUILD)/antenna_summary.txt
+
+# A gate under a large Metal1 plate must fail, with its ratio.
+antenna-strict-case: $(ANTENNA_DECK)
+	@mkdir -p $(ANTENNA_BUILD)/case
+	$(PYTHON_EXE) scripts/antenna_case.py $(ANTENNA_BUILD)/case/antenna_case.gds
+	rm -f $(ANTENNA_BUILD)/case/antenna.lyrdb
+	$(call antenna_deck,$(ANTENNA_BUILD)/case/antenna_case.gds,antenna_case,$(ANTENNA_BUILD)/case/antenna.lyrdb) \
+	  > $(ANTENNA_BUILD)/case/antenna.log 2>&1 || { tail -20 $(ANTENNA_BUILD)/case/antenna.log; echo "the strict antenna deck failed"; exit 1; }
+	@if $(PYTHON_EXE) scripts/antenna_summary.py $(ANTENNA_BUILD)/case/antenna.lyrdb antenna_case $(ANTENNA_ALLOWANCE) \
+	    > $(ANTENNA_BUILD)/case/summary.txt 2>&1; then \
+	  cat $(ANTENNA_BUILD)/case/summary.txt; echo "the case passed but must fail"; exit 1; \
+	fi
+	@grep -q "^Ant.b_Metal1: ratio 500.0.*over the allowance" $(ANTENNA_BUILD)/case/summary.txt \
+	  && grep -q "^STRICT ANTENNA FAIL: 1 of 1 violations" $(ANTENNA_BUILD)/case/summary.txt \
+	  || { cat $(ANTENNA_BUILD)/case/summary.txt; echo "the case did not fail with its ratio of 500"; exit 1; }
+	@cat $(ANTENNA_BUILD)/case/summary.txt

@@ -89,6 +89,9 @@ export ROUTE_END_ITERATION = 64
 # and sign-off's slow corner adds 12% to that, hence the margins.
 export ROUTE_REPAIR_MARGIN = 20
 export ROUTE_REPAIR_SETUP_MARGIN = 0.2
+# Routing the repaired nets again took 36 ps of hold at the fast corner
+# (+0.052 ns repaired, +0.016 ns extracted), so hold aims at 0.1 ns here.
+export ROUTE_REPAIR_HOLD_MARGIN = 0.1
 
 # ECO on the repaired database
 export ECO_MARGIN = 10

@@ -9,16 +9,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corner_report.tcl]
 source [file join [file dirname [info script]] reroute.tcl]
 
-read_stage 8_2_repair
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
-unset_case_analysis [get_ports {scan_en test_mode}]
-set_parasitics_estimate
-lassign $::env(SIGNAL_LAYERS) bottom_layer top_layer
-set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
-foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+open_routed_stage 8_2_repair
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 read_spef -corner slow $results/8_2_repair_slow_margin.spef
 read_spef -corner fast $results/8_2_repair_fast.spef

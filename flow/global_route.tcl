@@ -17,6 +17,62 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# input diodes
+# The abstract of this block has no antenna figures, so the chip's router
+# cannot see the gate behind an input pin. Every input gets a diode beside
+# the sink of its net nearest the pin. The ports' own buffers are those
+# sinks, and the diode goes on the port's net.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster $::env(ANTENNA_CELL)]
+set diodes 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set net [$bterm getNet]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set gate ""
+  set nearest 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$gate eq "" || $distance < $nearest} {
+      set gate [$iterm getInst]
+      set nearest $distance
+    }
+  }
+  if {$gate eq ""} {
+    continue
+  }
+  set diode [odb::dbInst_create $block $diode_master input_diode_$diodes]
+  $diode setLocation {*}[$gate getLocation]
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+  incr diodes
+}
+detailed_placement
+global_connect
+puts "input diodes: $diodes"
+
+set bare [list]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set masters [lmap iterm [[$bterm getNet] getITerms] {[[$iterm getInst] getMaster] getName}]
+  if {$::env(ANTENNA_CELL) ni $masters} {
+    lappend bare [$bterm getName]
+  }
+}
+if {[llength $bare]} {
+  error "[llength $bare] inputs without a diode: $bare"
+}
+
 # global route
 pin_access
 global_route -congestion_report_file $reports/8_1_congestion.rpt -verbose

@@ -1,5 +1,20 @@
 # Procedures shared by the stages that change a routed database.
 
+# session on a routed stage, with the constraints and routing layers of
+# the flow
+proc open_routed_stage {name} {
+  read_stage $name
+  set ::clock_tree_built 1
+  read_constraints $::env(SDC_FILE)
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set_parasitics_estimate
+  lassign $::env(SIGNAL_LAYERS) bottom_layer top_layer
+  set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
+  foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
 # pins and places of every net, to find the nets that a change touches
 proc net_signatures {} {
   set signatures [dict create]
@@ -36,16 +51,10 @@ proc remove_changed_wires {before} {
   return $removed
 }
 
-# detailed routing with antenna repair rounds, after fill and supply
-# connection
-proc route_again {drc_report antenna_report} {
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement -verbose
-  set route_options [list \
-    -output_drc $drc_report \
-    -droute_end_iter $::env(ROUTE_END_ITERATION) \
-    -verbose 1]
+# Detailed routing with antenna repair rounds. Diodes added here need
+# room, so the filler is taken out and put back, and each round costs
+# another detailed route.
+proc route_with_antennas {route_options antenna_report} {
   detailed_route {*}$route_options
   set rounds 0
   while {[check_antennas] && $rounds < $::env(ANTENNA_ITERATIONS)} {
@@ -60,4 +69,16 @@ proc route_again {drc_report antenna_report} {
   if {![design_is_routed]} {
     error "the design has unrouted nets"
   }
+}
+
+# detailed routing after fill and supply connection
+proc route_again {drc_report antenna_report} {
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  set route_options [list \
+    -output_drc $drc_report \
+    -droute_end_iter $::env(ROUTE_END_ITERATION) \
+    -verbose 1]
+  route_with_antennas $route_options $antenna_report
 }

@@ -2,16 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corner_report.tcl]
 source [file join [file dirname [info script]] reroute.tcl]
 
-read_stage 8_route
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
-unset_case_analysis [get_ports {scan_en test_mode}]
-set_parasitics_estimate
-lassign $::env(SIGNAL_LAYERS) bottom_layer top_layer
-set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
-foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+open_routed_stage 8_route
 set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
 
 # Extracted wires load long nets by up to 1.8 times the global-route
@@ -28,7 +19,7 @@ set before [net_signatures]
 global_route -start_incremental
 repair_design -match_cell_footprint -slew_margin $::env(ROUTE_REPAIR_MARGIN) -cap_margin $::env(ROUTE_REPAIR_MARGIN)
 repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) -skip_last_gasp
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/8_2_congestion.rpt
 
