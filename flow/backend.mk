@@ -101,9 +101,9 @@ signoff-full: $(RESULTS)/final.gds
 	signoff run signoff/marialite_ts.toml --out build/signoff/full -j $(NUM_CORES)
 
 # One command from a clean checkout: the flow to GDS, the hand-off views,
-# sign-off, the own checks on the final database with their bad cases, and
-# a row of the run table. Every step runs, and the target fails if any of
-# them failed. SIGNOFF_RECORD=1 renews runs/signoff.csv.
+# sign-off, the own checks on the final database with their bad cases, the
+# strict antenna deck, and a row of the run table. Every step runs, and the
+# target fails if any of them failed. SIGNOFF_RECORD=1 renews runs/signoff.csv.
 RUN ?= run-$(shell git rev-parse --short HEAD)
 SIGNOFF_OUT := build/signoff/full
 SIGNOFF_CHECKS := CHECK_SPEF_SLOW=$(RESULTS)/final_slow.spef CHECK_SPEF_FAST=$(RESULTS)/final_fast.spef
@@ -112,8 +112,9 @@ signoff: gds layout-image views
 	signoff run signoff/marialite_ts.toml --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(if $(SIGNOFF_RECORD),--record) \
 	  2>&1 | tee build/signoff_full.log || status=1; \
 	$(MAKE) --no-print-directory checks $(SIGNOFF_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory check-clocks-cases check-gray-cases $(SIGNOFF_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory check-cases $(SIGNOFF_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory check-views check-views-cases || status=1; \
+	$(MAKE) --no-print-directory antenna-strict antenna-strict-case || status=1; \
 	python3 scripts/run_table.py add --run $(RUN) --report $(SIGNOFF_OUT)/report.json --grt-log $(LOGS)/8_1_grt.log || status=1; \
 	tail -1 build/signoff_full.log; \
 	exit $$status

@@ -37,7 +37,7 @@ define expect_failure
 	@echo "case $(1)"
 	@if $(3) > $(CHECK_LOGS)/$(1).log 2>&1; then cat $(CHECK_LOGS)/$(1).log; echo "case $(1) passed but must fail"; exit 1; fi
 	@grep -q -E "$(2)" $(CHECK_LOGS)/$(1).log || { cat $(CHECK_LOGS)/$(1).log; echo "case $(1) did not fail with '$(2)'"; exit 1; }
-	@grep -E "FAIL|$(2)" $(CHECK_LOGS)/$(1).log
+	@echo "case $(1) failed as expected: $$(grep -m 1 -E "$(2)" $(CHECK_LOGS)/$(1).log)"
 endef
 
 # Flops and latches get a clock-to-Q delay of 0.1 ns. With the kit's zero

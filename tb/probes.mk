@@ -69,7 +69,7 @@ define probe_case
 	  cat $(PROBE_BUILD)/cases/$(1).log; echo "case $(1) passed but must fail"; exit 1; \
 	fi
 	@grep -q -E "$(4)" $(PROBE_BUILD)/cases/$(1).log || { cat $(PROBE_BUILD)/cases/$(1).log; echo "case $(1) did not fail with '$(4)'"; exit 1; }
-	@grep -E "BENCH FAIL|$(4)" $(PROBE_BUILD)/cases/$(1).log
+	@echo "case $(1) failed as expected: $$(grep -m 1 -E "$(4)" $(PROBE_BUILD)/cases/$(1).log)"
 endef
 
 bench-probes-cases: $(PROBE_BENCH)
