@@ -473,7 +473,7 @@ def check_sessions(arguments, folder, ports, declarations):
     netlist = folder / f"{design}.v"
     lef = folder / f"{design}.lef"
     libraries = {corner: files for corner, *files in arguments.cell_liberty}
-    work = folder.parent / f"{folder.name}_sessions"
+    work = (folder.parent / f"{folder.name}_sessions").resolve()
     shutil.rmtree(work, ignore_errors=True)
     work.mkdir()
     wrapper = work / "wrapper.v"
