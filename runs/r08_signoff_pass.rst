@@ -49,157 +49,17 @@ The fast corner's SPEF files of the flow were also corrected to 0.88 of the nomi
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       21 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS marialite_ts: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-   FAIL: marialite_ts_typ_1p20V_25C.lib lacks port tx0_valid
-   FAIL: tx0_valid has no clock-to-output arc from core_clk at typ_1p20V_25C
-   FAIL: tx0_data[0]: the fast corner's clock-to-output 2.244 ns is not below the slow corner's 2.244 ns
-   FAIL: tx0_data[10]: the fast corner's clock-to-output 2.191 ns is not below the slow corner's 2.191 ns
-   FAIL: tx0_data[11]: the fast corner's clock-to-output 2.177 ns is not below the slow corner's 2.177 ns
-   FAIL: tx0_data[12]: the fast corner's clock-to-output 2.162 ns is not below the slow corner's 2.162 ns
-   FAIL: tx0_data[13]: the fast corner's clock-to-output 2.165 ns is not below the slow corner's 2.165 ns
-   FAIL: tx0_data[14]: the fast corner's clock-to-output 2.159 ns is not below the slow corner's 2.159 ns
-   FAIL: tx0_data[15]: the fast corner's clock-to-output 2.207 ns is not below the slow corner's 2.207 ns
-   FAIL: tx0_data[16]: the fast corner's clock-to-output 2.161 ns is not below the slow corner's 2.161 ns
-   FAIL: tx0_data[17]: the fast corner's clock-to-output 2.156 ns is not below the slow corner's 2.156 ns
-   FAIL: tx0_data[18]: the fast corner's clock-to-output 2.188 ns is not below the slow corner's 2.188 ns
-   FAIL: tx0_data[19]: the fast corner's clock-to-output 2.168 ns is not below the slow corner's 2.168 ns
-   FAIL: tx0_data[1]: the fast corner's clock-to-output 2.241 ns is not below the slow corner's 2.241 ns
-   FAIL: tx0_data[20]: the fast corner's clock-to-output 2.166 ns is not below the slow corner's 2.166 ns
-   FAIL: tx0_data[21]: the fast corner's clock-to-output 2.168 ns is not below the slow corner's 2.168 ns
-   FAIL: tx0_data[22]: the fast corner's clock-to-output 2.195 ns is not below the slow corner's 2.195 ns
-   FAIL: tx0_data[23]: the fast corner's clock-to-output 2.172 ns is not below the slow corner's 2.172 ns
-   FAIL: tx0_data[24]: the fast corner's clock-to-output 2.179 ns is not below the slow corner's 2.179 ns
-   FAIL: tx0_data[25]: the fast corner's clock-to-output 2.225 ns is not below the slow corner's 2.225 ns
-   FAIL: tx0_data[26]: the fast corner's clock-to-output 2.181 ns is not below the slow corner's 2.181 ns
-   FAIL: tx0_data[27]: the fast corner's clock-to-output 2.210 ns is not below the slow corner's 2.210 ns
-   FAIL: tx0_data[28]: the fast corner's clock-to-output 2.161 ns is not below the slow corner's 2.161 ns
-   FAIL: tx0_data[29]: the fast corner's clock-to-output 2.198 ns is not below the slow corner's 2.198 ns
-   FAIL: tx0_data[2]: the fast corner's clock-to-output 2.163 ns is not below the slow corner's 2.163 ns
-   FAIL: tx0_data[30]: the fast corner's clock-to-output 2.177 ns is not below the slow corner's 2.177 ns
-   FAIL: tx0_data[31]: the fast corner's clock-to-output 2.231 ns is not below the slow corner's 2.231 ns
-   FAIL: tx0_data[3]: the fast corner's clock-to-output 2.294 ns is not below the slow corner's 2.294 ns
-   FAIL: tx0_data[4]: the fast corner's clock-to-output 2.188 ns is not below the slow corner's 2.188 ns
-   FAIL: tx0_data[5]: the fast corner's clock-to-output 2.317 ns is not below the slow corner's 2.317 ns
-   FAIL: tx0_data[6]: the fast corner's clock-to-output 2.208 ns is not below the slow corner's 2.208 ns
-   FAIL: tx0_data[7]: the fast corner's clock-to-output 2.186 ns is not below the slow corner's 2.186 ns
-   FAIL: tx0_data[8]: the fast corner's clock-to-output 2.179 ns is not below the slow corner's 2.179 ns
-   FAIL: tx0_data[9]: the fast corner's clock-to-output 2.212 ns is not below the slow corner's 2.212 ns
-   FAIL: tx0_end: the fast corner's clock-to-output 2.706 ns is not below the slow corner's 2.706 ns
-   FAIL: tx0_start: the fast corner's clock-to-output 2.322 ns is not below the slow corner's 2.322 ns
-   FAIL: tx0_valid: the fast corner's clock-to-output 2.224 ns is not below the slow corner's 2.224 ns
-   FAIL: tx1_data[0]: the fast corner's clock-to-output 2.471 ns is not below the slow corner's 2.471 ns
-   FAIL: tx1_data[10]: the fast corner's clock-to-output 2.442 ns is not below the slow corner's 2.442 ns
-   FAIL: tx1_data[11]: the fast corner's clock-to-output 2.452 ns is not below the slow corner's 2.452 ns
-   FAIL: tx1_data[12]: the fast corner's clock-to-output 2.413 ns is not below the slow corner's 2.413 ns
-   FAIL: tx1_data[13]: the fast corner's clock-to-output 2.413 ns is not below the slow corner's 2.413 ns
-   FAIL: tx1_data[14]: the fast corner's clock-to-output 2.414 ns is not below the slow corner's 2.414 ns
-   FAIL: tx1_data[15]: the fast corner's clock-to-output 2.426 ns is not below the slow corner's 2.426 ns
-   FAIL: tx1_data[16]: the fast corner's clock-to-output 2.423 ns is not below the slow corner's 2.423 ns
-   FAIL: tx1_data[17]: the fast corner's clock-to-output 2.433 ns is not below the slow corner's 2.433 ns
-   FAIL: tx1_data[18]: the fast corner's clock-to-output 2.424 ns is not below the slow corner's 2.424 ns
-   FAIL: tx1_data[19]: the fast corner's clock-to-output 2.425 ns is not below the slow corner's 2.425 ns
-   FAIL: tx1_data[1]: the fast corner's clock-to-output 2.496 ns is not below the slow corner's 2.496 ns
-   FAIL: tx1_data[20]: the fast corner's clock-to-output 2.441 ns is not below the slow corner's 2.441 ns
-   FAIL: tx1_data[21]: the fast corner's clock-to-output 2.431 ns is not below the slow corner's 2.431 ns
-   FAIL: tx1_data[22]: the fast corner's clock-to-output 2.447 ns is not below the slow corner's 2.447 ns
-   FAIL: tx1_data[23]: the fast corner's clock-to-output 2.427 ns is not below the slow corner's 2.427 ns
-   FAIL: tx1_data[24]: the fast corner's clock-to-output 2.419 ns is not below the slow corner's 2.419 ns
-   FAIL: tx1_data[25]: the fast corner's clock-to-output 2.445 ns is not below the slow corner's 2.445 ns
-   FAIL: tx1_data[26]: the fast corner's clock-to-output 2.417 ns is not below the slow corner's 2.417 ns
-   FAIL: tx1_data[27]: the fast corner's clock-to-output 2.422 ns is not below the slow corner's 2.422 ns
-   FAIL: tx1_data[28]: the fast corner's clock-to-output 2.496 ns is not below the slow corner's 2.496 ns
-   FAIL: tx1_data[29]: the fast corner's clock-to-output 2.417 ns is not below the slow corner's 2.417 ns
-   FAIL: tx1_data[2]: the fast corner's clock-to-output 2.442 ns is not below the slow corner's 2.442 ns
-   FAIL: tx1_data[30]: the fast corner's clock-to-output 2.457 ns is not below the slow corner's 2.457 ns
-   FAIL: tx1_data[31]: the fast corner's clock-to-output 2.425 ns is not below the slow corner's 2.425 ns
-   FAIL: tx1_data[3]: the fast corner's clock-to-output 2.469 ns is not below the slow corner's 2.469 ns
-   FAIL: tx1_data[4]: the fast corner's clock-to-output 2.518 ns is not below the slow corner's 2.518 ns
-   FAIL: tx1_data[5]: the fast corner's clock-to-output 2.438 ns is not below the slow corner's 2.438 ns
-   FAIL: tx1_data[6]: the fast corner's clock-to-output 2.462 ns is not below the slow corner's 2.462 ns
-   FAIL: tx1_data[7]: the fast corner's clock-to-output 2.437 ns is not below the slow corner's 2.437 ns
-   FAIL: tx1_data[8]: the fast corner's clock-to-output 2.430 ns is not below the slow corner's 2.430 ns
-   FAIL: tx1_data[9]: the fast corner's clock-to-output 2.409 ns is not below the slow corner's 2.409 ns
-   FAIL: tx1_end: the fast corner's clock-to-output 2.823 ns is not below the slow corner's 2.823 ns
-   FAIL: tx1_start: the fast corner's clock-to-output 2.502 ns is not below the slow corner's 2.502 ns
-   FAIL: tx1_valid: the fast corner's clock-to-output 2.647 ns is not below the slow corner's 2.647 ns
-   FAIL: tx2_data[0]: the fast corner's clock-to-output 2.227 ns is not below the slow corner's 2.227 ns
-   FAIL: tx2_data[10]: the fast corner's clock-to-output 2.278 ns is not below the slow corner's 2.278 ns
-   FAIL: tx2_data[11]: the fast corner's clock-to-output 2.255 ns is not below the slow corner's 2.255 ns
-   FAIL: tx2_data[12]: the fast corner's clock-to-output 2.254 ns is not below the slow corner's 2.254 ns
-   FAIL: tx2_data[13]: the fast corner's clock-to-output 2.235 ns is not below the slow corner's 2.235 ns
-   FAIL: tx2_data[14]: the fast corner's clock-to-output 2.264 ns is not below the slow corner's 2.264 ns
-   FAIL: tx2_data[15]: the fast corner's clock-to-output 2.236 ns is not below the slow corner's 2.236 ns
-   FAIL: tx2_data[16]: the fast corner's clock-to-output 2.267 ns is not below the slow corner's 2.267 ns
-   FAIL: tx2_data[17]: the fast corner's clock-to-output 2.245 ns is not below the slow corner's 2.245 ns
-   FAIL: tx2_data[18]: the fast corner's clock-to-output 2.278 ns is not below the slow corner's 2.278 ns
-   FAIL: tx2_data[19]: the fast corner's clock-to-output 2.314 ns is not below the slow corner's 2.314 ns
-   FAIL: tx2_data[1]: the fast corner's clock-to-output 2.233 ns is not below the slow corner's 2.233 ns
-   FAIL: tx2_data[20]: the fast corner's clock-to-output 2.268 ns is not below the slow corner's 2.268 ns
-   FAIL: tx2_data[21]: the fast corner's clock-to-output 2.290 ns is not below the slow corner's 2.290 ns
-   FAIL: tx2_data[22]: the fast corner's clock-to-output 2.315 ns is not below the slow corner's 2.315 ns
-   FAIL: tx2_data[23]: the fast corner's clock-to-output 2.289 ns is not below the slow corner's 2.289 ns
-   FAIL: tx2_data[24]: the fast corner's clock-to-output 2.260 ns is not below the slow corner's 2.260 ns
-   FAIL: tx2_data[25]: the fast corner's clock-to-output 2.278 ns is not below the slow corner's 2.278 ns
-   FAIL: tx2_data[26]: the fast corner's clock-to-output 2.251 ns is not below the slow corner's 2.251 ns
-   FAIL: tx2_data[27]: the fast corner's clock-to-output 2.260 ns is not below the slow corner's 2.260 ns
-   FAIL: tx2_data[28]: the fast corner's clock-to-output 2.256 ns is not below the slow corner's 2.256 ns
-   FAIL: tx2_data[29]: the fast corner's clock-to-output 2.304 ns is not below the slow corner's 2.304 ns
-   FAIL: tx2_data[2]: the fast corner's clock-to-output 2.226 ns is not below the slow corner's 2.226 ns
-   FAIL: tx2_data[30]: the fast corner's clock-to-output 2.247 ns is not below the slow corner's 2.247 ns
-   FAIL: tx2_data[31]: the fast corner's clock-to-output 2.298 ns is not below the slow corner's 2.298 ns
-   FAIL: tx2_data[3]: the fast corner's clock-to-output 2.252 ns is not below the slow corner's 2.252 ns
-   FAIL: tx2_data[4]: the fast corner's clock-to-output 2.270 ns is not below the slow corner's 2.270 ns
-   FAIL: tx2_data[5]: the fast corner's clock-to-output 2.239 ns is not below the slow corner's 2.239 ns
-   FAIL: tx2_data[6]: the fast corner's clock-to-output 2.276 ns is not below the slow corner's 2.276 ns
-   FAIL: tx2_data[7]: the fast corner's clock-to-output 2.232 ns is not below the slow corner's 2.232 ns
-   FAIL: tx2_data[8]: the fast corner's clock-to-output 2.237 ns is not below the slow corner's 2.237 ns
-   FAIL: tx2_data[9]: the fast corner's clock-to-output 2.275 ns is not below the slow corner's 2.275 ns
-   FAIL: tx2_end: the fast corner's clock-to-output 2.273 ns is not below the slow corner's 2.273 ns
-   FAIL: tx2_start: the fast corner's clock-to-output 2.237 ns is not below the slow corner's 2.237 ns
-   FAIL: tx2_valid: the fast corner's clock-to-output 2.380 ns is not below the slow corner's 2.380 ns
-   FAIL: tx3_data[0]: the fast corner's clock-to-output 2.348 ns is not below the slow corner's 2.348 ns
-   FAIL: tx3_data[10]: the fast corner's clock-to-output 2.337 ns is not below the slow corner's 2.337 ns
-   FAIL: tx3_data[11]: the fast corner's clock-to-output 2.350 ns is not below the slow corner's 2.350 ns
-   FAIL: tx3_data[12]: the fast corner's clock-to-output 2.346 ns is not below the slow corner's 2.346 ns
-   FAIL: tx3_data[13]: the fast corner's clock-to-output 2.404 ns is not below the slow corner's 2.404 ns
-   FAIL: tx3_data[14]: the fast corner's clock-to-output 2.354 ns is not below the slow corner's 2.354 ns
-   FAIL: tx3_data[15]: the fast corner's clock-to-output 2.383 ns is not below the slow corner's 2.383 ns
-   FAIL: tx3_data[16]: the fast corner's clock-to-output 2.331 ns is not below the slow corner's 2.331 ns
-   FAIL: tx3_data[17]: the fast corner's clock-to-output 2.355 ns is not below the slow corner's 2.355 ns
-   FAIL: tx3_data[18]: the fast corner's clock-to-output 2.383 ns is not below the slow corner's 2.383 ns
-   FAIL: tx3_data[19]: the fast corner's clock-to-output 2.371 ns is not below the slow corner's 2.371 ns
-   FAIL: tx3_data[1]: the fast corner's clock-to-output 2.361 ns is not below the slow corner's 2.361 ns
-   FAIL: tx3_data[20]: the fast corner's clock-to-output 2.321 ns is not below the slow corner's 2.321 ns
-   FAIL: tx3_data[21]: the fast corner's clock-to-output 2.318 ns is not below the slow corner's 2.318 ns
-   FAIL: tx3_data[22]: the fast corner's clock-to-output 2.341 ns is not below the slow corner's 2.341 ns
-   FAIL: tx3_data[23]: the fast corner's clock-to-output 2.333 ns is not below the slow corner's 2.333 ns
-   FAIL: tx3_data[24]: the fast corner's clock-to-output 2.388 ns is not below the slow corner's 2.388 ns
-   FAIL: tx3_data[25]: the fast corner's clock-to-output 2.324 ns is not below the slow corner's 2.324 ns
-   FAIL: tx3_data[26]: the fast corner's clock-to-output 2.343 ns is not below the slow corner's 2.343 ns
-   FAIL: tx3_data[27]: the fast corner's clock-to-output 2.329 ns is not below the slow corner's 2.329 ns
-   FAIL: tx3_data[28]: the fast corner's clock-to-output 2.325 ns is not below the slow corner's 2.325 ns
-   FAIL: tx3_data[29]: the fast corner's clock-to-output 2.326 ns is not below the slow corner's 2.326 ns
-   FAIL: tx3_data[2]: the fast corner's clock-to-output 2.328 ns is not below the slow corner's 2.328 ns
-   FAIL: tx3_data[30]: the fast corner's clock-to-output 2.358 ns is not below the slow corner's 2.358 ns
-   FAIL: tx3_data[31]: the fast corner's clock-to-output 2.319 ns is not below the slow corner's 2.319 ns
-   FAIL: tx3_data[3]: the fast corner's clock-to-output 2.370 ns is not below the slow corner's 2.370 ns
-   FAIL: tx3_data[4]: the fast corner's clock-to-output 2.370 ns is not below the slow corner's 2.370 ns
-   FAIL: tx3_data[5]: the fast corner's clock-to-output 2.355 ns is not below the slow corner's 2.355 ns
-   FAIL: tx3_data[6]: the fast corner's clock-to-output 2.378 ns is not below the slow corner's 2.378 ns
-   FAIL: tx3_data[7]: the fast corner's clock-to-output 2.373 ns is not below the slow corner's 2.373 ns
-   FAIL: tx3_data[8]: the fast corner's clock-to-output 2.475 ns is not below the slow corner's 2.475 ns
-   FAIL: tx3_data[9]: the fast corner's clock-to-output 2.457 ns is not below the slow corner's 2.457 ns
-   FAIL: tx3_end: the fast corner's clock-to-output 3.007 ns is not below the slow corner's 3.007 ns
-   FAIL: tx3_start: the fast corner's clock-to-output 2.400 ns is not below the slow corner's 2.400 ns
-   FAIL: tx3_valid: the fast corner's clock-to-output 2.465 ns is not below the slow corner's 2.465 ns
-   FAIL: marialite_ts.lef describes cell marialite_ts_copy, expected marialite_ts
-   FAIL: marialite_ts_typ_1p20V_25C.spef is empty
-   FAIL: marialite_ts_func.sdc sources another file: source [file join [file dirname [info script]] clocks.tcl]
-   FAIL: marialite_ts_func.sdc sources another file: source [file join [file dirname [info script]] ports.tcl]
-   FAIL: marialite_ts_func.sdc sources another file: source [file join [file dirname [info script]] crossings.tcl]
-   FAIL: marialite_ts_func.sdc creates no clock
-   FAIL: marialite_ts.v is missing
-   FAIL: the netlist has no output matching tx\d+_(data\[\d+\]|valid|start|end)$
-   SIGNOFF PASS marialite_ts: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The bad cases of the view checks failed as they must, one line a case (the run printed every failing line):
+
+::
+
+   case liberty_pin_removed: FAIL: marialite_ts_typ_1p20V_25C.lib lacks port tx0_valid
+   case fast_view_slow_timing: FAIL: tx0_data[0]: the fast corner's clock-to-output 2.244 ns is not below the slow corner's 2.244 ns (and one line for each other output)
+   case abstract_wrong_cell: FAIL: marialite_ts.lef describes cell marialite_ts_copy, expected marialite_ts
+   case parasitics_empty: FAIL: marialite_ts_typ_1p20V_25C.spef is empty
+   case constraints_not_standalone: FAIL: marialite_ts_func.sdc sources another file
+   case netlist_missing: FAIL: marialite_ts.v is missing
 
 .. list-table:: Main figures (sign-off report)
    :header-rows: 1

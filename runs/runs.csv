@@ -7,3 +7,4 @@ r05,a12724c,"routed, GDS, full sign-off",-1.046 (sign-off),-3.382 (sign-off),"-0
 r06,c3ef7ff,"RTL bench, mutants, coverage",,,,,,,
 r07,5429ed0 (doc modified),"routed, GDS, full sign-off (FAIL)",+0.201,0.000,+0.058,0,0,"52,948","2,273,233 (cells and SRAMs)"
 r08,ca9df15,"routed, GDS, full sign-off (PASS)",+0.199,0.000,+0.057,0,0,"52,949","2,273,311 (cells and SRAMs)"
+r09,eda2a31 (signoff.csv renewed by the run),"routed, GDS, full sign-off (PASS)",+0.217,0.000,+0.097,0,0,"53,299","2,276,425 (cells and SRAMs)"

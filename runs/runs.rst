@@ -95,6 +95,16 @@ Runs
      - 0
      - 52,949
      - 2,273,311 (cells and SRAMs)
+   * - r09
+     - eda2a31 (signoff.csv renewed by the run)
+     - routed, GDS, full sign-off (PASS)
+     - +0.217
+     - 0.000
+     - +0.097
+     - 0
+     - 0
+     - 53,299
+     - 2,276,425 (cells and SRAMs)
 
 Setup figures are at the slow corner in mode ``func`` with 5% derate and the setup uncertainty, with ideal clocks up to placement and from sign-off's own extraction for routed runs.
 Hold figures are the worst over modes and corners.

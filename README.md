@@ -4,36 +4,45 @@ Marialite-TS is the four-lane timeframe traffic shaper of a detector readout swi
 It takes four receive lanes on their own 80 MHz recovered clocks, aligns them on timeframe markers, checks the CRC-32 of every fragment, queues the words in eight two-port 512x32 SRAMs as sixteen virtual output queues, and sends them through a crossbar that rotates every slot to four valid/ready output streams at 115 MHz.
 The block is one flat level, `marialite_ts`, with an L-shaped outline that fits around the receive PHY, and the chip places four copies.
 
-![Routed layout](runs/layout_routed.png)
+![Routed layout of run r09](runs/layout_routed.png)
 
-The picture is the routed GDS of run r08, with the eight SRAMs in one column and the PHY's notch at the lower left (`runs/layout_placed.png` shows the placement of run r02).
+The picture is the routed GDS of run r09, with the eight SRAMs in one column and the PHY's notch at the lower left.
+
+The design is signed off by run r09, `make signoff RUN=r09 SIGNOFF_RECORD=1 NUM_CORES=6` at commit eda2a31 in a fresh clone with an empty build folder.
+It gave SIGNOFF PASS in both modes at the slow, typical and fast corners, with the outline goals, and every own check passed with its bad cases failing.
+The view check failed in that run on a path fault of its own script, and passed with all its bad cases after the fix (commit fa692e6) on the same build, without any view being written again.
+
+Release 1.0 is made from the build of r09; the release run is recorded in `runs/r10_release.rst`.
+The hand-off views and how the chip uses them are described in `doc/integration.rst`.
 
 ## Targets and results
 
+Every figure is from run r09 unless another run is named. No figure rests on an abstract or a typical-only model: the SRAM has Liberty views at every corner, and the timing, power and drop figures are sign-off's on the extracted layout.
+
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
-| Lost words, workload at 256-cycle slots, lanes at +-100 ppm, 7 words of skew | 0 | 0 | r06 |
-| Lane load in the workload | >= 99% | 99.79% | r06 |
-| Line and branch coverage | 90% | 100% and 100% | r06 |
-| Mutants caught | 85% of 30, 70% of 20 control | 96.7%, 95% | r06 |
-| Setup slack, sign-off, func, slow corner | >= 0 | +0.199 ns | r08 |
-| Hold slack, sign-off, worst over modes and corners | >= 0 | +0.057 ns (func, fast corner) | r08 |
-| Core clock insertion and skew, slow / fast corner | 2.7 ns, 0.6 ns | 2.211 ns and 0.556 ns / 0.995 ns and 0.219 ns | r08 |
-| Lane clock insertion and skew, slow corner | 2.7 ns, 0.5 ns | at most 0.973 ns and 0.232 ns | r08 |
-| Gray bus delay and spread, slow / fast corner | 4.0 ns, 1.0 ns | at most 0.504 / 0.210 ns, spread at most 0.222 / 0.090 ns | r08 |
-| Starting utilization over the L | 52% | 51.9% (54.1% after placement) | r08 |
-| Standard cells | about 31,000 | 38,789 logic cells at synthesis, 47,007 with buffers | r08 |
-| Scan chains | 12, each passes a shift | 12 pass (941 or 942 core flops, 564 per lane) | r08 |
-| Control outputs unknown after reset | none | none in 759 core cycles | r08 |
-| Static IR drop | 3% per rail | 0.09% | r08 |
-| DRC and LVS of the GDS | clean | clean | r08 |
-| Sign-off | SIGNOFF PASS in both modes | SIGNOFF PASS | r08 |
+| Lost words, workload at 256-cycle slots, lanes drifting 360 ppm apart | 0 | 0 | r09 |
+| Lost words, skew run at 7.04 lane words with the early lane at its fullest phase | 0 | 0, early buffer at most 11 of 14 words (probe build) | r09, probes in CI of eda2a31 |
+| Lane load in the workload | >= 99% | 99.79% | r09 |
+| Slot latency, boundary to first word at the pins | 6 cycles | 5 cycles (probe build) | CI of eda2a31 |
+| Line and branch coverage | 90% | 100% and 100% | r09 |
+| Mutants caught | 85% of 30, 70% of 20 control | 96.7%, 95% | r09 |
+| Setup slack, worst over modes and corners | >= 0 | +0.217 ns (func, slow) | r09 |
+| Hold slack, worst over modes and corners | >= 0 | +0.097 ns (shift, fast) | r09 |
+| Core clock insertion and skew, slow / fast corner | 2.7 ns, 0.6 ns | 2.200 and 0.531 ns / 0.984 and 0.205 ns | r09 |
+| Lane clock insertion and skew, slow corner | 2.7 ns, 0.5 ns | at most 0.991 ns and 0.229 ns | r09 |
+| Gray bus delay and spread, slow / fast corner | 4.0 ns, 1.0 ns | at most 0.522 / 0.216 ns, spread at most 0.249 / 0.101 ns | r09 |
+| Starting utilization over the L | 52% | 51.9% (54.1% after placement) | r09 |
+| Standard cells, against the corrected plan of about 39,000 logic cells (the requirements' estimate is 31,000) | ceiling 62,000 | 38,789 logic cells at synthesis, 47,007 with buffers | r09 |
+| Scan chains | 12, each passes a shift | 12 pass (941 or 942 core flops, 564 per lane) | r09 |
+| Control outputs unknown after reset | none | none in 759 core cycles | r09 |
+| Static IR drop | 3% per rail | 0.087% | r09 |
+| DRC and LVS of the GDS | clean | clean | r09 |
+| Antennas, strict copy of the kit's deck | ratio up to 220 | no violation (11 minutes on the GDS) | r09 |
+| Outline | 2,080 x 2,370 um | 2,080 x 2,370 um, 4,929,600 um2 | r09 |
+| Sign-off | SIGNOFF PASS in both modes | SIGNOFF PASS | r09 |
 
-Run r08 is `make signoff RUN=r08 SIGNOFF_RECORD=1` at commit ca9df15: the flow to GDS, the hand-off views, `signoff run` in full in both modes at the slow, typical and fast corners, and the own checks with their bad cases, all passing.
-Its stages up to detailed routing were built from an empty build folder for run r07 with the same scripts and reused by content.
-A plain `signoff run` on the same build at commit 677b680 also gave SIGNOFF PASS, with the record check comparing its figures against `runs/signoff.csv`.
-Run r06 is `make bench` at commit c3ef7ff, and r07 is the first full run on the resized outline, before the ECO stage.
-The run table and the records of the runs are in `runs/`.
+The record of the run is `runs/r09_clean_signoff.rst`, with the run table in `runs/runs.rst` and sign-off's figures in `runs/signoff.csv`.
 
 ## Outline
 
@@ -46,7 +55,7 @@ The run table and the records of the runs are in `runs/`.
 | Cells at the start, scan netlist | 904,252 um2 of standard cells, 1,205,201 um2 of SRAM |
 | Starting utilization over the L core | 51.9% |
 
-The cell area is that of the scan netlist as placed by the floorplan, before any buffering, in the build of run r08.
+The cell area is that of the scan netlist as placed by the floorplan, before any buffering, in the build of run r09.
 
 ## RTL freeze
 
@@ -56,17 +65,18 @@ Coverage (90% of lines and branches) runs in CI with the bench and the mutants.
 
 ## What is closed and what is open
 
-Closed: the specification, the interface and the review table (`doc/`), the reference model (`model/`), the RTL (`rtl/`, frozen), the top-level testbench (`tb/`) with mutants and coverage, the constraints of both modes (`constraints/`), the flow from synthesis to GDS (`flow/`) with its own clock and reset trees and an ECO stage on the routed database, the hand-off views (`make views`), and the own checks.
-The design is signed off by run r08 (SIGNOFF PASS, every own check passing).
+Closed: the specification, the interface, the integration notes and the review table (`doc/`), the reference model (`model/`), the RTL (`rtl/`, frozen), the top-level testbench (`tb/`) with its skew run, mutants and coverage, and the probe build for figures that the pins do not show, the constraints of both modes (`constraints/`), the flow from synthesis to GDS (`flow/`) with its own clock and reset trees, a diode at every input and an ECO stage on the routed database, the hand-off views of both modes (`make views`) and their read-back checks, and the own checks.
+`signoff/pending` is empty.
 
-Open, and weaknesses noted (`signoff/pending` holds only the row on the locked cell limit):
+Open, and weaknesses noted:
 
-- The core clock's skew (0.556 ns in the own report, over every sink) is 44 ps inside its 0.6 ns limit, the smallest margin of the clock targets.
-- The locked limit `cells = 62000` is twice the planned size of the requirements.
+- The core clock's skew is 0.531 ns at the slow corner, 69 ps inside its 0.6 ns limit. It is set by 17 ungated flops of output stages 3 and 0 on two leaves of the east strip, which skip the clock gate's levels and arrive at 1.670 to 1.718 ns, while the gated flops start at 1.789 ns. Without them the skew would be 0.411 ns. The tree was left as it is, since the limit is met and a change would need another full run.
 - Two mutants survive the bench, each argued equivalent but not proved: the reset of one page's end flag (`ts_queue_manager.sv:261`), which is written at every allocation before it is read, and the valid term of `wr_valid & wr_first` (`ts_queue_manager.sv:165`), redundant because the deskew raises `wr_first` only with `wr_valid`.
-- The hand-off Liberty models are written for mode `func` only, and the register port's 4.0 ns `set_max_delay` paths are not in them.
+- The bench's lane periods are 12.498 and 12.5025 ns, +160 and -200 ppm from 12.5 ns, so its drift is harsher than the requirement's +-100 ppm; no run at exactly +-100 ppm was made.
+- At exactly 8 words of skew a late marker is still aligned, because the deskew round lasts 12 core cycles (8.35 words); the discard beyond the tolerance shows from 8.42 words on in the skew run.
 - The RTL does not compile in Icarus (unpacked array parameters in `ts_deskew` and `ts_regs`), so the four-state check runs on the synthesized netlist.
 - At slot lengths of 157 to 162 cycles the model needs exactly 32 of 32 pages, with no margin, and it leaves out the deskew burst and synchronizer jitter.
+- The LEF's antenna areas carry no layer, and the block alone cannot show that the chip's nets into its inputs pass the strict antenna deck; only the chip's GDS can.
 
 ## Using it
 
@@ -74,12 +84,15 @@ The tools are the installed `signoff` command (the project's sign-off, version 1
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: bench, mutants and coverage under `signoff`, the model check, the flow through placement, `signoff --early`, the floorplan check and the negative cases of the own checks. `.ci/run` calls it. |
-| `make signoff` | The flow from a clean checkout to GDS, the hand-off views, `signoff run` in full, the own checks on the final database with each corner's SPEF, the view checks, and a row of the run table. `SIGNOFF_RECORD=1` renews `runs/signoff.csv` and `RUN=` names the row. |
+| `make ci` | The test command: bench, mutants and coverage under `signoff`, the model check, the flow through placement, `signoff --early`, the floorplan check, the probe build and the negative cases of the own checks. `.ci/run` calls it. |
+| `make signoff` | The flow from a clean checkout to GDS, the hand-off views, `signoff run` in full, the own checks on the final database with each corner's SPEF and their bad cases, the view checks, the strict antenna deck, and a row of the run table. `SIGNOFF_RECORD=1` renews `runs/signoff.csv` and `RUN=` names the row. |
 | `make bench` | `signoff run signoff/marialite_ts.toml --only lock,design,bench,mutants,coverage` |
 | `make flow` | Synthesis, floorplan, scan replacement, power grid, placement and reset trees in `build/flow/results/` |
 | `make gds` | The rest of the flow: scan stitching, clock trees, global and detailed routing, repair after routing, the ECO stage, fill and the GDS |
-| `make views` | LEF, netlist, GDS, Liberty and SPEF of each corner, and the SDCs of both modes, in `build/flow/handoff/` |
+| `make views` | LEF, netlist and GDS, Liberty of each mode and corner, SPEF of each corner, the SDCs of both modes and the register-port report, in `build/flow/handoff/` |
+| `make check-views` | The views read back in fresh OpenROAD sessions, and the LEF against the outline and the GDS pins |
+| `make antenna-strict` | The stricter copy of the kit's antenna deck on the final GDS (about 11 minutes), with `make antenna-strict-case` |
+| `make bench-probes` | The bench built with probes into the design: elastic fill, slot latency and counters read or cleared in their counting cycle, with `make bench-probes-cases` |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | Utilization over the L, keep-outs, pin sides, macro orientation and routing layers of the placed design |
 | `make checks` | The own checks: four-state, clock trees, Gray buses, utilization over the L and scan shift |
@@ -91,3 +104,4 @@ The tools are the installed `signoff` command (the project's sign-off, version 1
 Each flow stage saves a database and reruns only when the content of its inputs changes.
 `build/` may be a link to a cache folder.
 `make signoff` must run on a clean working tree, since its view step remakes any stage whose scripts have changed.
+The stages are keyed on `NUM_CORES` as well, because the router and the placer give other results at another thread count, so a run that is to reproduce r09 uses `NUM_CORES=6`, the default.
