@@ -12,7 +12,8 @@ The design is signed off by run r09, `make signoff RUN=r09 SIGNOFF_RECORD=1 NUM_
 It gave SIGNOFF PASS in both modes at the slow, typical and fast corners, with the outline goals, and every own check passed with its bad cases failing.
 The view check failed in that run on a path fault of its own script, and passed with all its bad cases after the fix (commit fa692e6) on the same build, without any view being written again.
 
-Release 1.0 is made from the build of r09; the release run is recorded in `runs/r10_release.rst`.
+Release 1.0 is commit 588d76f.
+The release run r10, `signoff run signoff/marialite_ts.toml --release` at that commit on the build of r09, gave `SIGNOFF PASS marialite_ts: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with the record check holding all 23 figures within 2% of r09's (`runs/r10_release.rst`).
 The hand-off views and how the chip uses them are described in `doc/integration.rst`.
 
 ## Targets and results
@@ -77,6 +78,7 @@ Open, and weaknesses noted:
 - The RTL does not compile in Icarus (unpacked array parameters in `ts_deskew` and `ts_regs`), so the four-state check runs on the synthesized netlist.
 - At slot lengths of 157 to 162 cycles the model needs exactly 32 of 32 pages, with no margin, and it leaves out the deskew burst and synchronizer jitter.
 - The LEF's antenna areas carry no layer, and the block alone cannot show that the chip's nets into its inputs pass the strict antenna deck; only the chip's GDS can.
+- Metal density is not checked, by sign-off or here, and the block has no metal fill. The kit's extra DRC rules ran in r09 but not in the release run, which leaves them out at this size.
 
 ## Using it
 
