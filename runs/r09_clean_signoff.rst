@@ -42,7 +42,7 @@ Sign-off
    SIGNOFF PASS marialite_ts: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 The goals include the frozen outline (die area 4,929,600 um2, 2,080 um wide, 2,370 um tall).
-The other checks (antenna, corners, electrical, equiv, grid, parasitics, routing, slack) passed as well; the list above is cut for length.
+The other checks (antenna, corners, electrical, equiv, grid, parasitics, routing, slack) passed as well, and the list above is cut for length.
 
 Worst paths
 -----------
@@ -158,7 +158,7 @@ By leaf buffer, at the slow corner:
      - 1.945 ns
      - 2.145 ns
 
-The earliest sinks are 17 ungated flops of output stages 3 and 0 (the write pointers of their skid buffers) on two leaves of the east strip, close to the taps that feed it; they skip the clock gate, its driver and the gated leaf.
+The earliest sinks are 17 ungated flops of output stages 3 and 0 (the write pointers of their skid buffers) on two leaves of the east strip, close to the taps that feed it. They skip the clock gate, its driver and the gated leaf.
 The latest are flops behind clock gates in the queue managers of inputs 3 and 2 (``u_queue3`` up to 2.200 ns, ``u_queue2`` up to 2.189 ns), at the far ends of the gated branches.
 Without the 17 early flops the skew would be 0.411 ns.
 The tree was left unchanged: the limit is met, hold is +0.097 ns, and a delay on the two east leaves would need another full run.

@@ -3,7 +3,7 @@ r10: release 1.0
 
 Run r10 is ``signoff run signoff/marialite_ts.toml --release`` at commit 588d76f, on the build of run r09, from 04:33 to 04:52 UTC.
 The commit adds the record of r09 and its figures to r09's commit eda2a31, the fix of the view check (fa692e6) and the documents, and changes nothing that the build reads.
-With ``--release`` nothing may be open, and only the design's own bench counts for the mutants; the project has no other bench.
+With ``--release`` nothing may be open, and only the design's own bench counts for the mutants. The project has no other bench.
 
 ::
 
@@ -46,5 +46,5 @@ Not run or not checked in this release, as sign-off's notes say:
 - The kit's extra DRC rules, which sign-off leaves out of a release of over 10,000 cells. They ran in r09 and passed.
 - Metal density, in r09 and here. The block has filler cells but no metal fill, so the chip's fill must cover the L.
 - The inside of the SRAM macro in DRC and LVS, which are the kit's own layouts.
-- Equivalence and the RTL comparison with ``scan_en`` and ``test_mode`` other than 0; scan is covered by the own shift simulation.
+- Equivalence and the RTL comparison with ``scan_en`` and ``test_mode`` other than 0. The own shift simulation runs every chain instead.
 - Glitch power, since the activity comes from a simulation without cell delays.

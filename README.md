@@ -73,11 +73,11 @@ Open, and weaknesses noted:
 
 - The core clock's skew is 0.531 ns at the slow corner, 69 ps inside its 0.6 ns limit. It is set by 17 ungated flops of output stages 3 and 0 on two leaves of the east strip, which skip the clock gate's levels and arrive at 1.670 to 1.718 ns, while the gated flops start at 1.789 ns. Without them the skew would be 0.411 ns. The tree was left as it is, since the limit is met and a change would need another full run.
 - Two mutants survive the bench, each argued equivalent but not proved: the reset of one page's end flag (`ts_queue_manager.sv:261`), which is written at every allocation before it is read, and the valid term of `wr_valid & wr_first` (`ts_queue_manager.sv:165`), redundant because the deskew raises `wr_first` only with `wr_valid`.
-- The bench's lane periods are 12.498 and 12.5025 ns, +160 and -200 ppm from 12.5 ns, so its drift is harsher than the requirement's +-100 ppm; no run at exactly +-100 ppm was made.
-- At exactly 8 words of skew a late marker is still aligned, because the deskew round lasts 12 core cycles (8.35 words); the discard beyond the tolerance shows from 8.42 words on in the skew run.
+- The bench's lane periods are 12.498 and 12.5025 ns, +160 and -200 ppm from 12.5 ns, so its drift is harsher than the requirement's +-100 ppm. No run at exactly +-100 ppm was made.
+- At exactly 8 words of skew a late marker is still aligned, because the deskew round lasts 12 core cycles (8.35 words). The discard beyond the tolerance shows from 8.42 words on in the skew run.
 - The RTL does not compile in Icarus (unpacked array parameters in `ts_deskew` and `ts_regs`), so the four-state check runs on the synthesized netlist.
 - At slot lengths of 157 to 162 cycles the model needs exactly 32 of 32 pages, with no margin, and it leaves out the deskew burst and synchronizer jitter.
-- The LEF's antenna areas carry no layer, and the block alone cannot show that the chip's nets into its inputs pass the strict antenna deck; only the chip's GDS can.
+- The LEF's antenna areas carry no layer, and the block alone cannot show that the chip's nets into its inputs pass the strict antenna deck. Only the chip's GDS can show it.
 - Metal density is not checked, by sign-off or here, and the block has no metal fill. The kit's extra DRC rules ran in r09 but not in the release run, which leaves them out at this size.
 
 ## Using it
