@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import collections
 import itertools
 import multiprocessing
 import struct
@@ -179,9 +180,33 @@ def frame_self_test():
 
 # queue occupancy, closed form
 
-def write_count(fraction, times, lengths):
-    numerator = numpy.asarray(times, dtype=numpy.int64) * UNITS - fraction
-    counts = numpy.where(numerator >= 0, numerator // WORD_UNITS + 1, 0)
+# A marker waits for its deskew decision at least one cycle longer than a
+# streamed word, and at most the round's 12 cycles more. The words that
+# arrive meanwhile follow it at one per cycle.
+HOLD_MIN = 1
+ROUND_CYCLES = 12
+HOLD_MAX = HOLD_MIN + ROUND_CYCLES
+JITTER = ["none", "late", "bound"]
+
+
+def write_cycles(fraction, hold, late):
+    # queue write cycle of each word, counted from the fragment's own start cycle
+    words = numpy.arange(MAX_LENGTH, dtype=numpy.int64)
+    nominal = -((-(fraction + words * WORD_UNITS)) // UNITS) + late
+    nominal[0] = ceil_div(fraction, UNITS) + hold
+    return numpy.maximum.accumulate(nominal - words) + words
+
+
+def schedules(fraction, hold, jitter):
+    # allocation and read schedules; "bound" allocates each word at its
+    # earliest cycle and lets the reader see it at its latest
+    early = write_cycles(fraction, hold, 1 if jitter == "late" else 0)
+    late = write_cycles(fraction, hold, 0 if jitter == "none" else 1)
+    return early, late
+
+
+def write_count(cycles, times, lengths):
+    counts = numpy.searchsorted(cycles, numpy.asarray(times, dtype=numpy.int64), side="right")
     return numpy.minimum(counts[..., None], lengths)
 
 
@@ -189,7 +214,7 @@ def pages_freed(read, lengths, pages):
     return numpy.where(read >= lengths, pages, numpy.maximum(read - 1, 0) // PAGE_WORDS)
 
 
-def fragment_held(slot, fraction, queries, lengths):
+def fragment_held(slot, early, late, queries, lengths):
     period = 4 * slot
     phases = numpy.arange(period, dtype=numpy.int64)
     pages = (lengths + PAGE_WORDS - 1) // PAGE_WORDS
@@ -199,7 +224,7 @@ def fragment_held(slot, fraction, queries, lengths):
     read_end = numpy.zeros((windows + 1, period, lengths.size), numpy.int32)
     for window in range(windows):
         start = period * window - phases
-        written = write_count(fraction, start + slot - 4, lengths)
+        written = write_count(late, start + slot - 4, lengths)
         read_end[window + 1] = numpy.minimum(read_end[window] + slot - 2, written)
 
     # pages held at each query time
@@ -209,30 +234,43 @@ def fragment_held(slot, fraction, queries, lengths):
         start = period * window - phases
         before = read_end[window, phases]
         into = numpy.minimum(moment - start, slot - 2)
-        limit = write_count(fraction, numpy.minimum(moment, start + slot - 2) - 2, lengths)
+        limit = write_count(late, numpy.minimum(moment, start + slot - 2) - 2, lengths)
         read = numpy.minimum(before + into[:, None], limit)
-        written = write_count(fraction, numpy.array(moment), lengths)
+        written = write_count(early, numpy.array(moment), lengths)
         held[:, :, index] = (written + PAGE_WORDS - 1) // PAGE_WORDS - pages_freed(read, lengths, pages)
     return held
 
 
-def window_tables(slot, fraction, lengths):
-    steps = numpy.arange(MAX_PAGES, dtype=numpy.int64)
-    allocation = ceil_div(fraction + steps * PAGE_WORDS * WORD_UNITS, UNITS)
+def hold_range(hold):
+    return [value for value in (hold - 1, hold, hold + 1) if HOLD_MIN <= value <= HOLD_MAX]
+
+
+def window_tables(slot, fraction, lengths, hold=0, jitter="none", drift=False):
+    # The older fragments of the window may be held a cycle more or less than
+    # the newest one, since the lanes drift by 0.22 cycles a timeframe.
+    early, _ = schedules(fraction, hold, jitter)
+    allocation = early[numpy.arange(MAX_PAGES) * PAGE_WORDS]
     tables = []
     drained = True
     for behind_index in range(5):
         shifted = fraction - behind_index * PERIOD_UNITS
         behind = -(shifted // UNITS)
         own_fraction = shifted + behind * UNITS
+        holds = hold_range(hold) if drift and behind_index > 0 else [hold]
         if behind_index < 4:
-            held = fragment_held(slot, own_fraction, allocation + behind, lengths)
+            held = None
+            for value in holds:
+                own_early, own_late = schedules(own_fraction, value, jitter)
+                table = fragment_held(slot, own_early, own_late, allocation + behind, lengths)
+                held = table if held is None else numpy.maximum(held, table)
             tables.append((behind, held))
         else:
             # same queue four timeframes back must be read out, end gap included
             last = numpy.array([allocation[0] - 1 - END_GAP + behind])
-            held = fragment_held(slot, own_fraction, last, lengths)
-            drained = bool((held == 0).all())
+            for value in holds:
+                own_early, own_late = schedules(own_fraction, value, jitter)
+                held = fragment_held(slot, own_early, own_late, last, lengths)
+                drained = drained and bool((held == 0).all())
     return tables, drained
 
 
@@ -266,18 +304,19 @@ def class_peak(slot, tables, sequences, lengths):
 
 
 def slot_peaks(job):
-    slot, fractions, classes, lengths = job
+    slot, fractions, classes, lengths, effects = job
     peaks = {key: numpy.full(lengths.size, -1, numpy.int16) for key in classes}
     drained = True
     for fraction in fractions:
-        tables, fraction_drained = window_tables(slot, fraction, lengths)
-        drained = drained and fraction_drained
-        for key in classes:
-            peaks[key] = numpy.maximum(peaks[key], class_peak(slot, tables, key, lengths))
+        for hold in effects.holds:
+            tables, fraction_drained = window_tables(slot, fraction, lengths, hold, effects.jitter, effects.drift)
+            drained = drained and fraction_drained
+            for key in classes:
+                peaks[key] = numpy.maximum(peaks[key], class_peak(slot, tables, key, lengths))
     return slot, peaks, drained
 
 
-def sweep(slots_fixed, slots_map, lengths, steps, workers):
+def sweep(slots_fixed, slots_map, lengths, steps, workers, effects):
     fractions = [UNITS * step // steps for step in range(steps)]
     keys = {}
     for order, rotation in itertools.product(ORDERS, ROTATIONS):
@@ -288,7 +327,7 @@ def sweep(slots_fixed, slots_map, lengths, steps, workers):
         for (order, rotation), key in keys.items():
             if (rotation == "fixed" and slot in slots_fixed) or (rotation == "map" and slot in slots_map):
                 wanted.add(key)
-        jobs.append((slot, fractions, sorted(wanted), lengths))
+        jobs.append((slot, fractions, sorted(wanted), lengths, effects))
     jobs.sort(key=lambda job: -job[0])
     results = {}
     if workers > 1:
@@ -304,23 +343,35 @@ def sweep(slots_fixed, slots_map, lengths, steps, workers):
 
 # queue occupancy, cycle by cycle
 
-def simulate(length, slot, order, rotation, start, timeframes, input_index=0):
+def simulate(length, slot, order, rotation, start, timeframes, input_index=0, hold=0, late=0, logged=None, release="model"):
     spread = sorted(order) == [0, 1, 2, 3]
     service = list(order) if rotation == "map" and spread else [0, 1, 2, 3]
 
+    # writes by cycle, from the schedule or from a logged run
     writes = {}
-    for number in range(timeframes):
-        base = start + number * PERIOD_UNITS
-        for word in range(length):
-            writes.setdefault(ceil_div(base + word * WORD_UNITS, UNITS), []).append(number)
+    if logged is None:
+        for number in range(timeframes):
+            base = start + number * PERIOD_UNITS
+            whole = base // UNITS
+            cycles = whole + write_cycles(base - whole * UNITS, hold, late)
+            for word in range(length):
+                writes.setdefault(int(cycles[word]), []).append(number)
+    else:
+        for number, cycles in enumerate(logged):
+            for moment in cycles:
+                writes.setdefault(moment, []).append(number)
+    lengths = [length] * timeframes if logged is None else [len(cycles) for cycles in logged]
     last_write = max(writes)
 
     queues = [[] for _ in range(4)]
     written = [0] * timeframes
     read = [0] * timeframes
+    freed = [0] * timeframes
+    waiting = [False] * timeframes
     held = 0
     stored = 0
     peak_pages = 0
+    peak_cycle = 0
     peak_words = 0
     allocations = []
     gap_until = 0
@@ -337,7 +388,9 @@ def simulate(length, slot, order, rotation, start, timeframes, input_index=0):
             if written[number] % PAGE_WORDS == 1:
                 held += 1
                 allocations.append((moment, number, written[number] // PAGE_WORDS, held))
-                peak_pages = max(peak_pages, held)
+                if held > peak_pages:
+                    peak_pages = held
+                    peak_cycle = moment
         peak_words = max(peak_words, stored)
 
         # read issue
@@ -347,36 +400,50 @@ def simulate(length, slot, order, rotation, start, timeframes, input_index=0):
             queue = queues[(input_index - rotation_step) % 4]
         else:
             queue = queues[service[(input_index - rotation_step) % 4]]
-        if position <= slot - STOP_CYCLES and moment >= gap_until and queue:
+        # The RTL leaves a fully read page at its last word if the next page
+        # exists, else in the first cycle of its queue's slot that it does.
+        if release == "rtl" and queue and waiting[queue[0]] and readable[queue[0]] > read[queue[0]]:
+            waiting[queue[0]] = False
+            freed[queue[0]] += 1
+            held -= 1
+        elif position <= slot - STOP_CYCLES and moment >= gap_until and queue:
             number = queue[0]
             if read[number] < readable.get(number, 0):
                 before = read[number]
                 read[number] += 1
                 stored -= 1
-                if read[number] == length:
-                    held -= (length + PAGE_WORDS - 1) // PAGE_WORDS - max(before - 1, 0) // PAGE_WORDS
+                if read[number] == lengths[number]:
+                    held -= (lengths[number] + PAGE_WORDS - 1) // PAGE_WORDS - freed[number]
                     queue.pop(0)
                     gap_until = moment + END_GAP + 1
-                elif before >= 1 and before % PAGE_WORDS == 0:
+                elif release == "model" and before >= 1 and before % PAGE_WORDS == 0:
+                    freed[number] += 1
                     held -= 1
+                elif release == "rtl" and read[number] % PAGE_WORDS == 0:
+                    if readable[number] > read[number]:
+                        freed[number] += 1
+                        held -= 1
+                    else:
+                        waiting[number] = True
         moment += 1
-    return peak_pages, peak_words, allocations
+    return peak_pages, peak_words, allocations, peak_cycle
 
 
 def cross_check(cases):
     failures = []
-    for length, slot, order, rotation, start in cases:
+    for length, slot, order, rotation, start, hold, jitter in cases:
         timeframes = 9
         lengths = numpy.array([length])
         values = residues(order, rotation)
-        _, _, allocations = simulate(length, slot, order, rotation, start, timeframes)
+        late = 1 if jitter == "late" else 0
+        _, _, allocations, _ = simulate(length, slot, order, rotation, start, timeframes, hold=hold, late=late)
         for number in range(4, timeframes):
             moment_units = start + number * PERIOD_UNITS
             whole = moment_units // UNITS
             fraction = moment_units - whole * UNITS
-            tables, drained = window_tables(slot, fraction, lengths)
+            tables, drained = window_tables(slot, fraction, lengths, hold, jitter)
             if not drained:
-                failures.append("case %s: queue not drained" % ((length, slot, order, rotation),))
+                failures.append("case %s: queue not drained" % ((length, slot, order, rotation, hold, jitter),))
                 continue
             period = 4 * slot
             expected = [held for _, owner, _, held in allocations if owner == number]
@@ -388,35 +455,57 @@ def cross_check(cases):
                     total += int(table[(whole - behind - residue * slot) % period, 0, page])
                 fast.append(total)
             if fast != expected:
-                failures.append("case %s timeframe %d: closed form %s, cycle %s" % ((length, slot, order, rotation), number, fast, expected))
+                failures.append("case %s timeframe %d: closed form %s, cycle %s" % ((length, slot, order, rotation, hold, jitter), number, fast, expected))
     return failures
 
 
-def witness(slot, length, order, rotation, steps):
+def witness(slot, length, order, rotation, steps, effects):
     lengths = numpy.array([length])
     values = residues(order, rotation)
     period = 4 * slot
     phases = numpy.arange(period)
+    pages = (length + PAGE_WORDS - 1) // PAGE_WORDS
     best = (-1, None)
     for step in range(steps):
         fraction = UNITS * step // steps
-        tables, _ = window_tables(slot, fraction, lengths)
-        for first in range(4):
-            total = numpy.zeros((period, MAX_PAGES), numpy.int16)
-            for back, (behind, held) in enumerate(tables):
-                total += held[(phases - behind - values[(first - back) % 4] * slot) % period, 0]
-            total[:, (length + PAGE_WORDS - 1) // PAGE_WORDS:] = -1
-            whole, page = numpy.unravel_index(int(total.argmax()), total.shape)
-            if total[whole, page] > best[0]:
-                best = (int(total[whole, page]), (fraction, int(whole), first))
-    peak, (fraction, whole, first) = best
+        for hold in effects.holds:
+            tables, _ = window_tables(slot, fraction, lengths, hold, effects.jitter, effects.drift)
+            for first in range(4):
+                total = numpy.zeros((period, MAX_PAGES), numpy.int16)
+                for back, (behind, held) in enumerate(tables):
+                    total += held[(phases - behind - values[(first - back) % 4] * slot) % period, 0]
+                total[:, pages:] = -1
+                whole, page = numpy.unravel_index(int(total.argmax()), total.shape)
+                if total[whole, page] > best[0]:
+                    best = (int(total[whole, page]), (fraction, int(whole), first, hold, int(page)))
+    peak, (fraction, whole, first, hold, page) = best
 
-    # replay that phase cycle by cycle from an empty input
+    # replay that phase cycle by cycle from an empty input, every word at its
+    # earliest and then at its latest cycle
     number = 4 + first
     target = (whole + 100 * period) * UNITS + fraction
     start = target - number * PERIOD_UNITS
-    replayed, _, _ = simulate(length, slot, order, rotation, start, number + 2)
-    return peak, replayed
+    replayed = []
+    for late in sorted(set([0, 1 if effects.jitter != "none" else 0])):
+        replayed.append(simulate(length, slot, order, rotation, start, number + 2, hold=hold, late=late)[0])
+    early, _ = schedules(fraction, hold, effects.jitter)
+    found = {
+        "peak": peak,
+        "replayed": replayed,
+        "slot": slot,
+        "length": length,
+        "order": order,
+        "rotation": rotation,
+        "first": first,
+        "hold": hold,
+        "fraction": fraction,
+        "phase": whole,
+        "start": start,
+        "timeframe": number,
+        "page": page,
+        "peak_cycle": whole + int(early[page * PAGE_WORDS]),
+    }
+    return found
 
 
 # reports
@@ -520,16 +609,97 @@ def largest_unspread(slot, timeframes, limit):
     return low
 
 
+Effects = collections.namedtuple("Effects", "holds jitter drift")
+EFFECTS = {
+    "none": Effects([0], "none", False),
+    "all": Effects(list(range(HOLD_MIN, HOLD_MAX + 1)), "bound", True),
+}
+
+
+def print_witnesses(found_list, path, show):
+    lines = []
+    for found in found_list:
+        fraction = found["start"] % UNITS
+        start_cycle = found["start"] // UNITS
+        period = 4 * found["slot"]
+        if show:
+                print("witness slot %d length %d map %s: %d pages (cycle replay %s), timeframe %d of the run at phase %d of %d "
+                  "with sub-cycle fraction %.3f, marker held %d cycles, peak at cycle %d of the rotation at page %d"
+                  % (found["slot"], found["length"], order_name(found["order"]), found["peak"],
+                     "/".join("%d" % value for value in found["replayed"]), found["timeframe"], found["phase"], period,
+                     found["fraction"] / UNITS, found["hold"], found["peak_cycle"] % period, found["page"] + 1))
+        # a run that starts the witness's first timeframe within one rotation of cycle 0
+        marker = (start_cycle % period) + fraction / UNITS + HOLD_MIN
+        map_value = 0
+        for index in range(16):
+            map_value |= found["order"][index % 4] << (2 * index)
+        # the timeframe of the peak, in the same rotation as the first one
+        aim = marker + (found["timeframe"] * PERIOD_UNITS) / UNITS
+        lines.append("slot=%d length=%d map=%08x first=0 marker_cycle=%.3f aim_timeframe=%d aim_cycle=%.3f hold_cycles=%d "
+                     "timeframes=%d model_peak=%d model_bound=%d limit=%d"
+                     % (found["slot"], found["length"], map_value, marker, found["timeframe"], aim, found["hold"] - HOLD_MIN,
+                        found["timeframe"] + 3, max(found["replayed"]), found["peak"], PAGES))
+    if path:
+        with open(path, "w") as handle:
+            handle.write("# generated by python3 model/ts_model.py %s\n" % " ".join(sys.argv[1:]))
+            handle.write("# worst case of each slot length from 157 to 162 and of every slot length at the sweep's maximum, map-order rotation\n")
+            for line in lines:
+                handle.write(line + "\n")
+
+
+def replay_log(path, slot, order, release):
+    # write cycles of input 0 as the probe build logged them
+    logged = {}
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("writes input 0 timeframe "):
+                head, values = line.split(":", 1)
+                number = int(head.split()[4])
+                deltas = [int(value) for value in values.split()]
+                if not deltas:
+                    raise ValueError("empty write line for timeframe %d" % number)
+                cycles = [deltas[0]]
+                for delta in deltas[1:]:
+                    cycles.append(cycles[-1] + delta)
+                logged[number] = cycles
+    if not logged:
+        raise ValueError("%s holds no witness run with a write log" % path)
+    if sorted(logged) != list(range(len(logged))):
+        raise ValueError("%s misses timeframes of the write log" % path)
+    timeframes = [logged[number] for number in range(len(logged))]
+    peak, _, _, cycle = simulate(0, slot, order, "map", 0, len(timeframes), logged=timeframes, release=release)
+    return slot, peak, cycle
+
+
 def main():
     parser = argparse.ArgumentParser(description="Marialite-TS reference model")
     parser.add_argument("--sweep", action="store_true", help="full sweep of fragment lengths, map orders and slot lengths")
     parser.add_argument("--check", action="store_true", help="frame self test, cross check and a reduced sweep")
     parser.add_argument("--pages", type=int, default=PAGES, help="pages of one input")
     parser.add_argument("--phases", type=int, default=4, help="sub-cycle phases of the timeframe start")
+    parser.add_argument("--effects", choices=sorted(EFFECTS), default="all",
+                        help="deskew hold and burst, synchronizer jitter and drift of the hold (all), or none of them")
+    parser.add_argument("--fixed", action="store_true", help="sweep the fixed rotation too")
+    parser.add_argument("--slots", help="slot lengths of the map-order sweep, as FIRST-LAST")
+    parser.add_argument("--witness-file", help="write the witnesses of the sweep for the probe bench")
+    parser.add_argument("--replay", nargs=3, metavar=("LOG", "SLOT", "MAP"),
+                        help="replay the write log of a probe run at SLOT with MAP (hex)")
+    parser.add_argument("--release", choices=["model", "rtl"], default="model",
+                        help="page release of the replay: one read after the page (model) or at its last word (rtl)")
     parser.add_argument("--workers", type=int, default=2)
     arguments = parser.parse_args()
-    if not (arguments.sweep or arguments.check):
-        parser.error("give --sweep or --check")
+    if not (arguments.sweep or arguments.check or arguments.replay):
+        parser.error("give --sweep, --check or --replay")
+    effects = EFFECTS[arguments.effects]
+
+    if arguments.replay:
+        log, slot, value = arguments.replay
+        value = int(value, 16)
+        order = tuple((value >> (2 * index)) & 3 for index in range(4))
+        slot, peak, cycle = replay_log(log, int(slot), order, arguments.release)
+        print("replay of %s: slot %d map %08x, input 0 holds at most %d pages, first at cycle %d%s"
+              % (log, slot, value, peak, cycle, ", with the RTL's release" if arguments.release == "rtl" else ""))
+        return 0
 
     began = time.time()
     failed = False
@@ -541,12 +711,16 @@ def main():
     failed = failed or bool(failures)
 
     cases = [
-        (768, 16, (0, 1, 2, 3), "fixed", 12345678),
-        (700, 37, (0, 2, 1, 3), "fixed", 2 * UNITS + 777),
-        (33, 64, (0, 3, 1, 2), "map", 5 * UNITS // 3),
-        (500, 129, (0, 1, 3, 2), "map", 91 * UNITS + 5),
-        (768, 256, (0, 3, 2, 1), "fixed", 613 * UNITS + 29),
-        (415, 256, (0, 2, 3, 1), "map", 401 * UNITS),
+        (768, 16, (0, 1, 2, 3), "fixed", 12345678, 0, "none"),
+        (700, 37, (0, 2, 1, 3), "fixed", 2 * UNITS + 777, 0, "none"),
+        (33, 64, (0, 3, 1, 2), "map", 5 * UNITS // 3, 0, "none"),
+        (500, 129, (0, 1, 3, 2), "map", 91 * UNITS + 5, 0, "none"),
+        (768, 256, (0, 3, 2, 1), "fixed", 613 * UNITS + 29, 0, "none"),
+        (415, 256, (0, 2, 3, 1), "map", 401 * UNITS, 0, "none"),
+        (737, 157, (0, 1, 2, 3), "map", 77 * UNITS + 12345, 1, "none"),
+        (737, 160, (0, 3, 1, 2), "map", 5 * UNITS + 3, 13, "late"),
+        (20, 16, (0, 2, 3, 1), "map", 9 * UNITS + 31, 9, "late"),
+        (768, 162, (0, 1, 3, 2), "map", 301 * UNITS + 999, 7, "none"),
     ]
     failures = cross_check(cases)
     for failure in failures:
@@ -554,19 +728,25 @@ def main():
     print("cross check against cycle simulation, %d cases: %s" % (len(cases), "FAIL" if failures else "pass"))
     failed = failed or bool(failures)
 
+    lengths = numpy.arange(2, MAX_LENGTH + 1)
     if arguments.check:
-        lengths = numpy.arange(2, MAX_LENGTH + 1)
         slots_fixed = []
         slots_map = [16, 32, 64, 128, 160, 192, 224, 255, 256]
         steps = 1
     else:
-        lengths = numpy.arange(2, MAX_LENGTH + 1)
-        slots_fixed = SLOTS_FIXED
+        slots_fixed = SLOTS_FIXED if arguments.fixed else []
         slots_map = SLOTS_ALL
         steps = arguments.phases
+    if arguments.slots:
+        first, last = (int(value) for value in arguments.slots.split("-"))
+        slots_map = list(range(first, last + 1))
+        slots_fixed = []
 
-    keys, results = sweep(slots_fixed, slots_map, lengths, steps, arguments.workers)
     print()
+    print("effects: %s (marker hold %s cycles, jitter %s, hold drift between timeframes %s)"
+          % (arguments.effects, "/".join("%d" % value for value in (effects.holds[0], effects.holds[-1])), effects.jitter,
+             "one cycle" if effects.drift else "none"))
+    keys, results = sweep(slots_fixed, slots_map, lengths, steps, arguments.workers, effects)
     print("fragment lengths %d to %d (%d values), %d sub-cycle phases, page limit %d" % (lengths[0], lengths[-1], lengths.size, steps, arguments.pages))
     over = print_sweep(keys, results, lengths, slots_fixed, slots_map, arguments.pages)
     print_compact(keys, results, lengths, slots_fixed, slots_map)
@@ -579,37 +759,61 @@ def main():
     failed = failed or bool(over)
 
     if arguments.sweep:
+        # A replay may stay below the closed form under jitter, which allocates
+        # at the earliest and reads at the latest cycle, but never above it.
         print()
         print("worst cases replayed cycle by cycle")
-        for slot in SLOTS_MAIN:
-            for rotation in ROTATIONS:
-                for order in ORDERS[:1] + ORDERS[1:2] + ORDERS[5:]:
-                    values = results[slot][0][keys[(order, rotation)]]
-                    length = int(lengths[values.argmax()])
-                    peak, replayed = witness(slot, length, order, rotation, steps)
-                    print("slot %d %s %s length %d: closed form %d, cycle %d" % (slot, rotation, order_name(order), length, peak, replayed))
-                    if peak != replayed or peak != int(values.max()):
+        found_list = []
+        key = keys[((0, 1, 2, 3), "map")]
+        for slot in slots_map:
+            values = results[slot][0][key]
+            if int(values.max()) < arguments.pages - 1 and slot not in SLOTS_MAIN:
+                continue
+            found = witness(slot, int(lengths[values.argmax()]), (0, 1, 2, 3), "map", steps, effects)
+            if found["peak"] != int(values.max()) or max(found["replayed"]) > found["peak"]:
+                print("witness at slot %d does not match the sweep" % slot)
+                failed = True
+            if effects.jitter == "none" and found["replayed"] != [found["peak"]]:
+                failed = True
+            if found["peak"] >= arguments.pages - 1:
+                found_list.append(found)
+            elif slot in SLOTS_MAIN:
+                print("slot %d map 0123 length %d: closed form %d, cycle %s" % (slot, found["length"], found["peak"],
+                                                                              "/".join("%d" % value for value in found["replayed"])))
+        # the file takes 157 to 162 and every slot length at the sweep's maximum
+        top = max(found["peak"] for found in found_list) if found_list else 0
+        print_witnesses(found_list, None, True)
+        print_witnesses([found for found in found_list if 157 <= found["slot"] <= 162 or found["peak"] == top], arguments.witness_file, False)
+        if slots_fixed:
+            for slot in SLOTS_MAIN:
+                for order in ORDERS[1:2] + ORDERS[5:]:
+                    values = results[slot][0][keys[(order, "fixed")]]
+                    found = witness(slot, int(lengths[values.argmax()]), order, "fixed", steps, effects)
+                    print("slot %d fixed %s length %d: closed form %d, cycle %s" % (slot, order_name(order), found["length"], found["peak"],
+                                                                                   "/".join("%d" % value for value in found["replayed"])))
+                    if found["peak"] != int(values.max()) or max(found["replayed"]) > found["peak"]:
                         failed = True
         print()
-        print("all 24 permutations at the worst length, replayed cycle by cycle")
-        for slot in SLOTS_MAIN:
+        print("all 24 permutations at the worst length, closed form")
+        for slot in [value for value in SLOTS_MAIN if value in slots_map]:
             for rotation in ROTATIONS:
+                if rotation == "fixed" and not slots_fixed:
+                    continue
                 found = {}
                 for order in itertools.permutations(range(4)):
                     key = residue_class(residues(order, rotation))
                     length = int(lengths[results[slot][0][key].argmax()])
-                    peak, replayed = witness(slot, length, order, rotation, 1)
-                    found.setdefault(key, set()).add((peak, replayed))
-                    if peak != replayed:
-                        failed = True
+                    peak = witness(slot, length, order, rotation, 1, effects)["peak"]
+                    found.setdefault(key, set()).add(peak)
                 summary = []
                 for key in sorted(found):
-                    summary.append("/".join("%d" % peak for peak, _ in sorted(found[key])))
+                    summary.append("/".join("%d" % peak for peak in sorted(found[key])))
                     if len(found[key]) != 1:
                         failed = True
                 print("slot %d %s: %s" % (slot, rotation, ", ".join(summary)))
         print_classes()
-        unspread_report(SLOTS_MAIN, arguments.pages)
+        if not arguments.slots:
+            unspread_report(SLOTS_MAIN, arguments.pages)
 
     print()
     print("runtime %.1f s" % (time.time() - began))
