@@ -30,6 +30,9 @@ module marialite_ts_tb;
   localparam int SLOT_TURN_LIMIT = 8;
   localparam real FAST_LANE_NS = 12.498;
   localparam real SLOW_LANE_NS = 12.5025;
+  // 80 MHz plus and minus exactly 100 ppm, with +lane_ppm=100
+  localparam real EXACT_FAST_NS = 12.49875;
+  localparam real EXACT_SLOW_NS = 12.50125;
   localparam real WORKLOAD_PERIOD_NS = 9620.0;
   // core cycles from a lane word at the pins to its bank write, 7 to 8 without skew, with margin
   localparam int WRITE_DELAY_MIN = 4;
@@ -233,21 +236,47 @@ module marialite_ts_tb;
     end
   end
 
+  int lane_ppm = 0;
+
   initial begin
-    lane_period[0] = FAST_LANE_NS;
-    lane_period[1] = SLOW_LANE_NS;
-    lane_period[2] = FAST_LANE_NS;
-    lane_period[3] = SLOW_LANE_NS;
+    void'($value$plusargs("lane_ppm=%d", lane_ppm));
+    if (lane_ppm != 0 && lane_ppm != 100)
+      fail($sformatf("+lane_ppm=%0d is not supported, only 100", lane_ppm));
+    for (int lane = 0; lane < 4; lane++)
+      if (lane_ppm == 100)
+        lane_period[lane] = lane % 2 == 0 ? EXACT_FAST_NS : EXACT_SLOW_NS;
+      else
+        lane_period[lane] = lane % 2 == 0 ? FAST_LANE_NS : SLOW_LANE_NS;
   end
 
   // 12.5025 ns is kept on average with 1 ps steps
   task automatic run_lane_clock(int lane);
     bit toggle;
+    int step;
     toggle = 1'b0;
+    step = 0;
     #(1.3 + 3.1 * lane);
     forever begin
       rx_clk[lane] = 1'b1;
-      if (lane % 2 == 0) begin
+      if (lane_ppm == 100) begin
+        // one period in four is 1 ps shorter (fast lanes) or longer (slow lanes)
+        if (lane % 2 == 0) begin
+          #6.249;
+          rx_clk[lane] = 1'b0;
+          if (step == 3)
+            #6.249;
+          else
+            #6.250;
+        end else begin
+          #6.251;
+          rx_clk[lane] = 1'b0;
+          if (step == 3)
+            #6.251;
+          else
+            #6.250;
+        end
+        step = (step + 1) % 4;
+      end else if (lane % 2 == 0) begin
         #6.249;
         rx_clk[lane] = 1'b0;
         #6.249;
@@ -2788,6 +2817,8 @@ module marialite_ts_tb;
     end
     $display("skew at the tolerance: %0d timeframes over %0.1f us, %0d at 7 words or more, lane clocks slip one word in %0.1f us",
              timeframes, (from - start) / 1000.0, exact, drift_ns / 1000.0);
+    if (from - start < drift_ns)
+      fail("the timeframes at the tolerance end before the lane clocks slip by one word");
 
 `ifdef BENCH_PROBES
     elastic_split_ns = from;
@@ -2878,6 +2909,597 @@ module marialite_ts_tb;
       fail($sformatf("largest skew at the tolerance is %0.2f words, below %0d", tolerance_skew, SKEW_WORDS));
   endtask
 
+`ifdef BENCH_PROBES
+  // queue depth witnesses
+  localparam real TIMEFRAME_NS = 768 * EXACT_SLOW_NS;
+  // the reference model's timeframe period in 115 MHz cycles
+  localparam real MODEL_TIMEFRAME_CYCLES = 36803680000.0 / 33333333.0;
+  localparam bit [31:0] WITNESS_BASE = 32'h5700_0000;
+  localparam int CALIBRATION_LENGTH = 16;
+  localparam int AIM_CANDIDATES = 48;
+  localparam real AIM_MARGIN_NS = 0.1;
+  localparam real AIM_GOOD_CYCLES = 0.06;
+
+  bit witness_watch = 1'b0;
+  bit [1:0] witness_queue = 2'd0;
+  longint reference_cycle [$];
+  int page_peak [4] = '{0, 0, 0, 0};
+  longint page_peak_cycle [4] = '{0, 0, 0, 0};
+  bit page_count_bad = 1'b0;
+  bit marker_at_head [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  bit [31:0] head_number [4][$];
+  longint head_cycle [4][$];
+  bit [31:0] release_number [$];
+  longint release_cycle [$];
+  bit [31:0] trace_number [$];
+  int trace_start [$];
+  longint trace_cycle [$];
+
+  // calibrated latencies in core edges
+  int head_offset [4] = '{3, 3, 3, 3};
+  int write_offset = 5;
+
+  // Pages needed in a cycle that asks for a page: those in use, and the one
+  // asked for. A release in the same cycle shows in the use map only a cycle
+  // later, so the map alone would miss the page that the request needs.
+  function automatic void note_pages(int source, bit [31:0] used, bit [5:0] free, bit need);
+    int pages;
+    pages = $countones(used);
+    if (32 - int'(free) != pages && !page_count_bad) begin
+      page_count_bad = 1'b1;
+      fail($sformatf("input %0d: free page count %0d disagrees with %0d pages in the use map", source, free, pages));
+    end
+    if (pages + int'(need) > page_peak[source]) begin
+      page_peak[source] = pages + int'(need);
+      page_peak_cycle[source] = cycle;
+    end
+  endfunction
+
+  function automatic void note_heads();
+    bit marker;
+    for (int lane = 0; lane < 4; lane++) begin
+      marker = dut.head_valid[lane] && dut.head_start[lane];
+      if (marker && !marker_at_head[lane]) begin
+        head_number[lane].push_back(dut.head_data[32 * lane +: 32]);
+        head_cycle[lane].push_back(cycle);
+      end
+      marker_at_head[lane] = marker;
+    end
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (witness_watch) begin
+      note_pages(0, dut.u_queue0.used_map_q, dut.u_queue0.free_count_q, dut.u_queue0.need_page);
+      note_pages(1, dut.u_queue1.used_map_q, dut.u_queue1.free_count_q, dut.u_queue1.need_page);
+      note_pages(2, dut.u_queue2.used_map_q, dut.u_queue2.free_count_q, dut.u_queue2.need_page);
+      note_pages(3, dut.u_queue3.used_map_q, dut.u_queue3.free_count_q, dut.u_queue3.need_page);
+
+      // first read cycle of a slot in which input 0 serves order[0]
+      if (dut.u_slot.count_q == 9'd1 && dut.u_queue0.read_window_q && dut.u_queue0.read_queue_q == witness_queue)
+        reference_cycle.push_back(cycle);
+
+      note_heads();
+      if (dut.u_deskew.release_lane[0]) begin
+        release_number.push_back(dut.head_data[31:0]);
+        release_cycle.push_back(cycle);
+      end
+
+      if (dut.u_queue0.write_enable) begin
+        if (dut.u_queue0.start_word) begin
+          trace_number.push_back(dut.u_queue0.wr_data);
+          trace_start.push_back(trace_cycle.size());
+        end
+        trace_cycle.push_back(cycle);
+      end
+    end
+  end
+
+  function automatic bit pages_empty();
+    return dut.u_queue0.used_map_q == 32'h0 && dut.u_queue1.used_map_q == 32'h0 &&
+           dut.u_queue2.used_map_q == 32'h0 && dut.u_queue3.used_map_q == 32'h0;
+  endfunction
+
+  function automatic longint find_cycle(bit [31:0] numbers [$], longint cycles [$], bit [31:0] number);
+    foreach (numbers[index])
+      if (numbers[index] == number)
+        return cycles[index];
+    return -1;
+  endfunction
+
+  function automatic int find_trace(bit [31:0] number);
+    foreach (trace_number[index])
+      if (trace_number[index] == number)
+        return index;
+    return -1;
+  endfunction
+
+  function automatic int trace_words(int index);
+    if (index + 1 < trace_start.size())
+      return trace_start[index + 1] - trace_start[index];
+    return trace_cycle.size() - trace_start[index];
+  endfunction
+
+  function automatic bit clear_by(real at_ns, real margin);
+    real phase;
+    phase = core_phase(at_ns);
+    return phase > margin && phase < core_period - margin;
+  endfunction
+
+  function automatic longint head_at(int lane, real edge_ns);
+    return core_edges_upto(write_ns(lane, edge_ns)) + head_offset[lane];
+  endfunction
+
+  // Latest edge of a lane, from not_before_ns on and near around_ns, whose
+  // marker reaches the head register by the cycle latest, or exactly then.
+  // Returns -1.0 when no edge fits.
+  function automatic real edge_for_head(int lane, real around_ns, real not_before_ns, longint latest, bit exact);
+    real tick;
+    real best;
+    best = -1.0;
+    tick = lane_edge_after(lane, around_ns - 16 * lane_period[lane]);
+    if (tick < not_before_ns)
+      tick = lane_edge_after(lane, not_before_ns);
+    while (tick < around_ns + 16 * lane_period[lane]) begin
+      if (clear_by(write_ns(lane, tick), AIM_MARGIN_NS) &&
+          (exact ? head_at(lane, tick) == latest : head_at(lane, tick) <= latest))
+        best = tick;
+      tick += lane_period[lane];
+    end
+    return best;
+  endfunction
+
+  // Markers of one witness timeframe. Lane 0 takes the first edge at or after
+  // planned_ns. One other lane reaches its head register hold cycles after
+  // lane 0, or as near below as its edges allow, and the others no later. A
+  // lane still busy with its previous fragment (768 words on a slow lane)
+  // takes its first free edge instead, and held then gives the hold it makes.
+  function automatic bit witness_markers(real planned_ns, int hold, real not_before [4],
+                                         output real edges [4], output int late, output int held);
+    longint head;
+    longint earliest;
+    real tick;
+    int lanes [3] = '{1, 3, 2};
+    edges[0] = lane_edge_after(0, planned_ns);
+    late = 0;
+    held = 0;
+    if (edges[0] < not_before[0])
+      return 1'b0;
+    head = head_at(0, edges[0]);
+    for (int wanted = hold; wanted > 0 && late == 0; wanted--)
+      foreach (lanes[index]) begin
+        tick = edge_for_head(lanes[index], edges[0] + wanted * core_period, not_before[lanes[index]], head + wanted, 1'b1);
+        if (tick >= 0.0) begin
+          late = lanes[index];
+          edges[late] = tick;
+          held = wanted;
+          break;
+        end
+      end
+    for (int lane = 1; lane < 4; lane++)
+      if (lane != late) begin
+        edges[lane] = edge_for_head(lane, edges[0] + held * core_period, not_before[lane], head + held, 1'b0);
+        if (edges[lane] < 0.0) begin
+          tick = lane_edge_after(lane, not_before[lane]);
+          while (!clear_by(write_ns(lane, tick), AIM_MARGIN_NS))
+            tick += lane_period[lane];
+          edges[lane] = tick;
+        end
+      end
+    earliest = head;
+    for (int lane = 1; lane < 4; lane++) begin
+      if (head_at(lane, edges[lane]) - head > held)
+        held = int'(head_at(lane, edges[lane]) - head);
+      if (head_at(lane, edges[lane]) < earliest)
+        earliest = head_at(lane, edges[lane]);
+    end
+    // every marker must be held within one deskew round
+    return head + held - earliest <= ROUND_CYCLES;
+  endfunction
+
+  // lane 0 marker write at the minimum hold in real cycles, written in its ceiling
+  function automatic real write_point(real edge_ns);
+    return write_ns(0, edge_ns) / core_period + 0.5 + write_offset - 1;
+  endfunction
+
+  function automatic bit steady_reference(int slot);
+    int size;
+    size = reference_cycle.size();
+    return size >= 2 && reference_cycle[size - 1] - reference_cycle[size - 2] == 4 * slot;
+  endfunction
+
+  // planned witness timeframes, four edges each
+  real plan_ns [$];
+  real plan_edges [$];
+  int plan_held [$];
+
+  // Every timeframe is planned whole periods before or after the aimed one,
+  // whose lane 0 marker takes the edge at aimed_ns. On a failure plan_ns
+  // holds the timeframes that fitted.
+  function automatic bit plan_witness(real aimed_ns, int aimed, int timeframes, int hold, int length, real start_ns);
+    real not_before [4];
+    real edges [4];
+    real planned;
+    int late;
+    int held;
+    plan_ns.delete();
+    plan_edges.delete();
+    plan_held.delete();
+    for (int lane = 0; lane < 4; lane++)
+      not_before[lane] = start_ns;
+    for (int n = 0; n < timeframes; n++) begin
+      planned = aimed_ns + (n - aimed) * TIMEFRAME_NS;
+      if (!witness_markers(planned, hold, not_before, edges, late, held))
+        return 1'b0;
+      for (int lane = 0; lane < 4; lane++) begin
+        plan_edges.push_back(edges[lane]);
+        not_before[lane] = edges[lane] + (length - 0.5) * lane_period[lane];
+      end
+      plan_ns.push_back(planned);
+      plan_held.push_back(held);
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic witness_calibrate(output bit ok);
+    real edges [4];
+    real tick;
+    fragment group [4];
+    bit [31:0] number;
+    longint head;
+    longint released;
+    longint waited;
+    int trace;
+    ok = 1'b0;
+    number = WITNESS_BASE - 1;
+
+    // lane 0 last, so its marker leaves the head register at the minimum hold
+    tick = lane_edge_after(0, $realtime + 300.0);
+    while (!clear_of_core(write_ns(0, tick)))
+      tick += lane_period[0];
+    edges[0] = tick;
+    for (int lane = 1; lane < 4; lane++) begin
+      edges[lane] = edge_for_head(lane, tick - lane_period[lane], $realtime + 100.0, head_at(0, tick) - 1, 1'b0);
+      if (edges[lane] < 0.0) begin
+        fail($sformatf("no edge of lane %0d fits the calibration marker", lane));
+        return;
+      end
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      group[lane] = make_fragment(lane, number, CALIBRATION_LENGTH);
+      group[lane].start_ns = edges[lane] - 1.0;
+      lane_plan[lane].push_back(group[lane]);
+    end
+
+    // read out and freed before the witness starts
+    waited = 0;
+    while (!(group[0].done && group[1].done && group[2].done && group[3].done && pages_empty())) begin
+      wait_cycles(8);
+      waited += 8;
+      if (waited > 20000) begin
+        fail("the calibration fragments were never read out");
+        return;
+      end
+    end
+
+    for (int lane = 0; lane < 4; lane++) begin
+      head = find_cycle(head_number[lane], head_cycle[lane], number);
+      if (head < 0) begin
+        fail($sformatf("the calibration marker of lane %0d never reached its head register", lane));
+        return;
+      end
+      head_offset[lane] = int'(head - core_edges_upto(write_ns(lane, group[lane].marker_ns)));
+    end
+    head = find_cycle(head_number[0], head_cycle[0], number);
+    released = find_cycle(release_number, release_cycle, number);
+    trace = find_trace(number);
+    if (released < 0 || trace < 0) begin
+      fail("the calibration marker of lane 0 was never released or written");
+      return;
+    end
+    if (released != head + 1)
+      fail($sformatf("the calibration marker of lane 0 was held %0d cycles, 1 expected", released - head));
+    write_offset = int'(trace_cycle[trace_start[trace]] - core_edges_upto(write_ns(0, group[0].marker_ns)));
+    $display("calibration: lane edge + 2 lane cycles, then %0d, %0d, %0d and %0d core edges to the head registers, %0d to the queue write of lane 0",
+             head_offset[0], head_offset[1], head_offset[2], head_offset[3], write_offset);
+    ok = 1'b1;
+  endtask
+
+  task automatic test_witness();
+    int slot;
+    bit [31:0] map;
+    int length;
+    int timeframes;
+    real marker_cycle;
+    bit marker_given;
+    int aimed;
+    real aim_cycle;
+    bit aimed_given;
+    bit aim_cycle_given;
+    int hold;
+    int first;
+    int page_limit;
+    real aim_shift;
+    bit ok;
+    bit [31:0] base;
+    longint origin;
+    longint last_reference;
+    longint candidate;
+    real start_ns;
+    real exact_ns;
+    real tick;
+    real point;
+    real error;
+    real best_edge;
+    real best_point;
+    real best_error;
+    int chosen;
+    fragment group [$];
+    longint heads [4];
+    longint released;
+    longint latest;
+    int latest_lane;
+    longint written;
+    longint predicted;
+    int trace;
+    int actual_hold;
+    real aimed_at;
+    real miss;
+    real aimed_miss;
+    longint aimed_written;
+    real others_low;
+    real others_high;
+    real latency;
+    real latency_low;
+    real latency_high;
+    int predicted_misses;
+    int early;
+    int late_words;
+    int most_early;
+    int most_late;
+    int worst;
+    string tag;
+    string line;
+
+    marker_given = $value$plusargs("marker_cycle=%f", marker_cycle);
+    aimed_given = $value$plusargs("aim_timeframe=%d", aimed);
+    aim_cycle_given = $value$plusargs("aim_cycle=%f", aim_cycle);
+    if (!$value$plusargs("slot=%d", slot) || !$value$plusargs("map=%h", map) || !$value$plusargs("length=%d", length) ||
+        !$value$plusargs("timeframes=%d", timeframes) || !(marker_given || aimed_given || aim_cycle_given)) begin
+      fail("the witness test needs +slot, +map, +length, +timeframes and +marker_cycle or +aim_timeframe with +aim_cycle");
+      return;
+    end
+    if (aimed_given != aim_cycle_given) begin
+      fail("+aim_timeframe and +aim_cycle must be given together");
+      return;
+    end
+    if (!aimed_given) begin
+      aimed = 0;
+      aim_cycle = marker_cycle;
+    end
+    if (!$value$plusargs("hold_cycles=%d", hold))
+      hold = 0;
+    if (!$value$plusargs("first=%d", first))
+      first = 0;
+    if (!$value$plusargs("page_limit=%d", page_limit))
+      page_limit = 32;
+    // a deliberate miss of the aim in core cycles, for the failing case
+    if (!$value$plusargs("aim_shift=%f", aim_shift))
+      aim_shift = 0.0;
+    if (lane_ppm != 100 || slot < 16 || slot > 256 || length < 2 || length > MAX_FRAGMENT || timeframes < 1 ||
+        aimed < 0 || aimed >= timeframes || hold < 0 || hold > ROUND_CYCLES || first < 0 || !map_spread(map)) begin
+      fail($sformatf("witness out of range: lane_ppm %0d, slot %0d, length %0d, timeframes %0d, aimed timeframe %0d, hold %0d, first %0d, map %08h (spread %0d)",
+                     lane_ppm, slot, length, timeframes, aimed, hold, first, map, map_spread(map)));
+      return;
+    end
+    // both keys are written to three decimals
+    if (aimed_given && marker_given) begin
+      error = aim_cycle - aimed * MODEL_TIMEFRAME_CYCLES - marker_cycle;
+      if (error > 0.002 || error < -0.002) begin
+        fail($sformatf("aim_cycle %0.3f of timeframe %0d is %0.4f cycles off marker_cycle %0.3f plus %0d model timeframes",
+                       aim_cycle, aimed, error, marker_cycle, aimed));
+        return;
+      end
+    end
+    base = WITNESS_BASE + first;
+    $display("witness: slot %0d, map %08h, length %0d, %0d timeframes from number %08h, timeframe %0d aimed at model cycle %0.3f, hold %0d",
+             slot, map, length, timeframes, base, aimed, aim_cycle, hold);
+
+    reg_write_task(ADDRESS_SLOT_LENGTH, slot);
+    reg_write_task(ADDRESS_MAP, map);
+    reg_expect(ADDRESS_STATUS, 32'h10, "witness map");
+    witness_queue = map[1:0];
+    witness_watch = 1'b1;
+    witness_calibrate(ok);
+    if (!ok)
+      return;
+    for (int source = 0; source < 4; source++)
+      page_peak[source] = 0;
+
+    // model cycle 0
+    for (int waited = 0; waited < 12 * slot + 64 && !steady_reference(slot); waited++)
+      wait_cycles(1);
+    if (!steady_reference(slot)) begin
+      fail($sformatf("no steady reference boundary every %0d cycles after the configuration", 4 * slot));
+      return;
+    end
+    last_reference = reference_cycle[reference_cycle.size() - 1];
+
+    // The aimed marker takes the lane 0 edge nearest its model time that is
+    // still written in the model's cycle. Later reference boundaries move that
+    // edge against the core clock, so the first one close enough is taken.
+    start_ns = $realtime + 200.0;
+    chosen = -1;
+    best_error = 1.0e9;
+    best_edge = 0.0;
+    best_point = 0.0;
+    origin = 0;
+    for (int k = 1; k <= AIM_CANDIDATES && best_error > AIM_GOOD_CYCLES; k++) begin
+      candidate = last_reference + k * 4 * slot;
+      exact_ns = (candidate + aim_cycle + 0.5 - write_offset) * core_period - 2.0 * lane_period[0];
+      tick = lane_edge_after(0, exact_ns - 2.0 * lane_period[0]);
+      while (tick < exact_ns + 2.0 * lane_period[0]) begin
+        point = write_point(tick) - candidate;
+        error = point > aim_cycle ? point - aim_cycle : aim_cycle - point;
+        if ($ceil(point) == $ceil(aim_cycle) && clear_by(write_ns(0, tick), AIM_MARGIN_NS) && error < best_error &&
+            plan_witness(tick, aimed, timeframes, hold, length, start_ns) && plan_held[aimed] == hold) begin
+          best_error = error;
+          best_edge = tick;
+          best_point = point;
+          chosen = k;
+          origin = candidate;
+        end
+        tick += lane_period[0];
+      end
+    end
+    if (chosen < 0) begin
+      fail($sformatf("none of %0d reference boundaries gives a lane 0 edge for timeframe %0d at model cycle %0.3f with hold %0d",
+                     AIM_CANDIDATES, aimed, aim_cycle, hold));
+      return;
+    end
+    $display("model cycle 0 is bench cycle %0d, reference boundary %0d after cycle %0d, timeframe %0d marker at model cycle %0.3f, %0.3f cycles from aim_cycle",
+             origin, chosen, last_reference, aimed, best_point, best_error);
+
+    // planned timeframes
+    if (!plan_witness(best_edge + aim_shift * core_period, aimed, timeframes, hold, length, start_ns)) begin
+      fail($sformatf("no lane edges fit witness timeframe %0d", plan_ns.size()));
+      return;
+    end
+    for (int n = 0; n < timeframes; n++)
+      for (int lane = 0; lane < 4; lane++) begin
+        fragment f;
+        f = make_fragment(lane, base + n, length);
+        f.start_ns = plan_edges[4 * n + lane] - 1.0;
+        lane_plan[lane].push_back(f);
+        group.push_back(f);
+      end
+    drain("witness");
+    check_counters("witness");
+
+    // aim, hold and latency per timeframe
+    others_low = 1.0e9;
+    others_high = -1.0e9;
+    latency_low = 1.0e9;
+    latency_high = -1.0e9;
+    predicted_misses = 0;
+    aimed_miss = 0.0;
+    aimed_written = -1;
+    for (int n = 0; n < timeframes; n++) begin
+      fragment f;
+      f = group[4 * n];
+      for (int lane = 0; lane < 4; lane++)
+        heads[lane] = find_cycle(head_number[lane], head_cycle[lane], base + n);
+      released = find_cycle(release_number, release_cycle, base + n);
+      trace = find_trace(base + n);
+      if (heads[0] < 0 || released < 0 || trace < 0) begin
+        fail($sformatf("witness timeframe %0d: lane 0 marker not seen at its head, in its release or at its queue write", n));
+        continue;
+      end
+      latest = heads[0];
+      latest_lane = 0;
+      for (int lane = 1; lane < 4; lane++)
+        if (heads[lane] > latest) begin
+          latest = heads[lane];
+          latest_lane = lane;
+        end
+      written = trace_cycle[trace_start[trace]];
+      actual_hold = int'(released - heads[0]) - 1;
+      predicted = core_edges_upto(write_ns(0, f.marker_ns)) + write_offset + actual_hold;
+      aimed_at = aim_cycle + (n - aimed) * MODEL_TIMEFRAME_CYCLES + hold;
+      miss = (written - origin) - aimed_at;
+      latency = (written + 0.5 - actual_hold) * core_period - f.marker_ns;
+      if (latency < latency_low)
+        latency_low = latency;
+      if (latency > latency_high)
+        latency_high = latency;
+      if (n != aimed && miss < others_low)
+        others_low = miss;
+      if (n != aimed && miss > others_high)
+        others_high = miss;
+      tag = n == aimed ? " (aimed)" : "";
+      $display("aim timeframe %0d number %08h%s: aimed at model cycle %0.2f, written in %0d (miss %0.2f), lane 0 edge %0.3f ns for %0.3f ns, predicted %0d",
+               n, base + n, tag, aimed_at, written - origin, miss, f.marker_ns, plan_ns[n], predicted - origin);
+      if (latest_lane == 0)
+        line = "no other marker reached its head register later";
+      else
+        line = $sformatf("lane %0d reached its head register %0d cycles after lane 0", latest_lane, latest - heads[0]);
+      $display("hold timeframe %0d: lane 0 marker released %0d cycles after reaching its head register, %0d beyond the minimum (aimed %0d, planned %0d), %s",
+               n, released - heads[0], actual_hold, hold, plan_held[n], line);
+      if (n == aimed) begin
+        aimed_miss = miss;
+        aimed_written = written - origin;
+        if (miss > 1.0 || miss < -1.0)
+          fail($sformatf("the aimed witness marker (timeframe %0d) was written %0.2f cycles from aim_cycle %0.3f + hold %0d",
+                         n, miss, aim_cycle, hold));
+        if (aimed_written != longint'($ceil(aim_cycle)) + hold)
+          fail($sformatf("witness timeframe %0d: marker written in model cycle %0d, not in ceil(aim_cycle) + hold = %0d",
+                         n, aimed_written, longint'($ceil(aim_cycle)) + hold));
+      end
+      if (written != predicted) begin
+        predicted_misses++;
+        if (written - predicted > 1 || predicted - written > 1)
+          fail($sformatf("witness timeframe %0d: marker written in cycle %0d, %0d predicted from its lane edge", n, written, predicted));
+      end
+      if (trace_words(trace) != length) begin
+        fail($sformatf("witness timeframe %0d: %0d of %0d words written into input 0", n, trace_words(trace), length));
+        continue;
+      end
+
+      // body words against the marker latency
+      early = 0;
+      late_words = 0;
+      most_early = 0;
+      most_late = 0;
+      for (int k = 1; k < length; k++) begin
+        longint offset;
+        offset = trace_cycle[trace_start[trace] + k] - longint'($ceil(write_point(f.marker_ns + k * lane_period[0])));
+        if (offset < 0)
+          early++;
+        if (offset > 0)
+          late_words++;
+        if (offset < most_early)
+          most_early = int'(offset);
+        if (offset > most_late)
+          most_late = int'(offset);
+      end
+      $display("words timeframe %0d: of %0d words after the marker, %0d written up to %0d cycles earlier and %0d up to %0d cycles later than the marker's latency gives",
+               n, length - 1, early, -most_early, late_words, most_late);
+    end
+    if (!(origin inside {reference_cycle}))
+      fail($sformatf("bench cycle %0d, taken as model cycle 0, was not seen as a reference boundary", origin));
+    if (timeframes > 1)
+      line = $sformatf("the other timeframes by %0.2f to %0.2f", others_low, others_high);
+    else
+      line = "no other timeframe";
+    $display("aim: timeframe %0d written in model cycle %0d for aim_cycle %0.3f + hold %0d (miss %0.2f), %s, %0d writes off their prediction",
+             aimed, aimed_written, aim_cycle, hold, aimed_miss, line, predicted_misses);
+    $display("latency: %0.3f to %0.3f ns (%0.2f to %0.2f core cycles) from the lane 0 edge that presents the marker to the core edge that writes it, at the minimum hold",
+             latency_low, latency_high, latency_low / core_period, latency_high / core_period);
+
+    // write log of input 0
+    for (int index = 0; index < trace_number.size(); index++) begin
+      longint number;
+      number = longint'(trace_number[index]) - longint'(base);
+      if (number < 0 || number >= timeframes)
+        continue;
+      line = $sformatf("writes input 0 timeframe %0d number %08h: %0d", number, trace_number[index], trace_cycle[trace_start[index]] - origin);
+      for (int k = 1; k < trace_words(index); k++)
+        line = {line, $sformatf(" %0d", trace_cycle[trace_start[index] + k] - trace_cycle[trace_start[index] + k - 1])};
+      $display("%s", line);
+    end
+
+    // page peaks
+    worst = 0;
+    for (int source = 0; source < 4; source++) begin
+      $display("peak pages input %0d: %0d at model cycle %0d", source, page_peak[source], page_peak_cycle[source] - origin);
+      if (page_peak[source] > worst)
+        worst = page_peak[source];
+    end
+    $display("FIGURE peak_pages %0d", worst);
+    if (worst > page_limit)
+      fail($sformatf("peak_pages %0d is over the page limit %0d", worst, page_limit));
+  endtask
+`endif
+
   // main
   initial begin
     int seed;
@@ -2926,6 +3548,7 @@ module marialite_ts_tb;
       "skew": test_skew();
 `ifdef BENCH_PROBES
       "counters": test_counters();
+      "witness": test_witness();
 `endif
       default: fail($sformatf("unknown test %s", test_name));
     endcase
