@@ -115,9 +115,9 @@ congestion: $(RESULTS)/5_place.odb
 
 # model of the queue depth and the frame format
 model-check:
-	python3 model/ts_model.py --check
+	python3 model/ts_model.py --check --workers 4
 	@mkdir -p build/ci
-	@if python3 model/ts_model.py --check --pages 28 > build/ci/model_bad_case.log 2>&1; then \
+	@if python3 model/ts_model.py --check --workers 4 --pages 28 > build/ci/model_bad_case.log 2>&1; then \
 	  echo "model check passed with 28 pages but must fail"; exit 1; \
 	elif ! grep -q "^over the limit" build/ci/model_bad_case.log; then \
 	  cat build/ci/model_bad_case.log; echo "model check failed without naming a case over the limit"; exit 1; \
@@ -135,7 +135,7 @@ ci: bench model-check
 	$(MAKE) early
 	$(MAKE) check-floorplan check-floorplan-cases
 	$(MAKE) check-xcheck check-xcheck-cases check-scan-cases check-utilization-cases
-	$(MAKE) bench-probes bench-probes-cases
+	$(MAKE) bench-probes bench-probes-cases bench-witness bench-witness-cases
 
 .PHONY: model-check bench ci
 

@@ -115,6 +115,7 @@ signoff: gds layout-image views
 	$(MAKE) --no-print-directory check-cases $(SIGNOFF_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory check-views check-views-cases || status=1; \
 	$(MAKE) --no-print-directory antenna-strict antenna-strict-case || status=1; \
+	$(MAKE) --no-print-directory model-check bench-probes bench-probes-cases bench-witness bench-witness-cases || status=1; \
 	python3 scripts/run_table.py add --run $(RUN) --report $(SIGNOFF_OUT)/report.json --grt-log $(LOGS)/8_1_grt.log || status=1; \
 	tail -1 build/signoff_full.log; \
 	exit $$status
