@@ -464,21 +464,36 @@ The reference model computes the peak number of pages held by one input for the 
 It models the fastest lane (80 MHz plus 100 ppm), the core at 115 MHz, a timeframe period of 768 words of the slowest lane, one fragment per timeframe, a fresh page per fragment, pages freed as given in Pages and queues, reads one cycle after the write, and the read issue rules of Read issue and credits.
 Every fragment length from 2 to 768 is swept, with every phase of the timeframe against the slot rotation in steps of one core cycle and four sub-cycle phases.
 
+The write side follows the lane buffer and the deskew cycle by cycle.
+A marker reaches the queue at least one cycle later than a streamed word would, because its round decides in the cycle after the head register holds it.
+It reaches the queue at most 13 cycles later, when it waits the whole round of 12 cycles for a late lane.
+The words that arrive meanwhile follow the marker at one per core cycle until the fragment has caught up with its lane, which is the burst of up to ``DEPTH/2`` words.
+The sweep takes every hold from 1 to 13 cycles.
+A word can cross the pointer synchronizer one cycle late, and the model bounds this by allocating every page at the word's earliest cycle while the read issue sees each word at its latest.
+The older fragments of the window may be held one cycle more or less than the newest one, because two lanes at +100 and -100 ppm drift by 0.22 core cycles per timeframe.
+The single write port of an input adds no delay beyond the hold.
+A marker that follows its lane's previous ``end`` word is held in the cycle after that word is popped, and is decided a cycle later like any other marker.
+
 The 24 permutations fall into six cyclic orders, and the model uses the one that starts with output 0 for each.
 Under the fixed rotation, orders whose service slots differ only by a constant rotation step give equal results, which reduces the six orders to three classes: stepping up (0,1,2,3), stepping down (0,3,2,1), and the four others (0,1,3,2 and its class).
 Under the map-order rotation all six orders fall into one class, equal to stepping up under the fixed rotation.
-The model confirms both cycle by cycle on all 24 permutations at 16, 32, 64, 128 and 256 cycles.
+The model confirms the classes on all 24 permutations at 16, 32, 64, 128 and 256 cycles.
+
+The map-order columns marked ideal, and the fixed rotation, leave out the deskew hold, the burst and the jitter.
+The fixed rotation serves only maps that are not spread, so its columns show why the block rotates in map order.
 
 .. list-table:: Peak pages of one input at the main slot lengths
    :header-rows: 1
-   :widths: 16 21 21 21 21
+   :widths: 16 17 17 17 17 16
 
    * - Slot cycles
      - Map-order, any spread map
-     - Fixed, 0,1,2,3
-     - Fixed, 0,1,3,2 class
-     - Fixed, 0,3,2,1
+     - Map-order, ideal
+     - Fixed, 0,1,2,3, ideal
+     - Fixed, 0,1,3,2 class, ideal
+     - Fixed, 0,3,2,1, ideal
    * - 16
+     - 31
      - 30
      - 30
      - 30
@@ -488,7 +503,9 @@ The model confirms both cycle by cycle on all 24 permutations at 16, 32, 64, 128
      - 28
      - 28
      - 28
+     - 28
    * - 64
+     - 27
      - 27
      - 27
      - 28
@@ -496,80 +513,169 @@ The model confirms both cycle by cycle on all 24 permutations at 16, 32, 64, 128
    * - 128
      - 28
      - 28
+     - 28
      - 29
      - 31
    * - 256
+     - 30
      - 29
      - 29
      - 33
      - 33
 
-From 17 to 127 cycles the map-order rotation needs 26 to 30 pages, with 30 at 17 to 19 and at 98.
-From 128 to 256 cycles the results are below, where the fixed rotation's 0,1,2,3 column equals the map-order column.
+From 17 to 127 cycles the map-order rotation needs 26 to 30 pages, with 30 at 17 to 20 and at 98.
+From 128 to 256 cycles the results are below, where the ideal map-order column equals the fixed rotation's 0,1,2,3 column.
 
-===========  =========  ==============  ==============
-Slot cycles  Map-order  Fixed, 0,1,3,2  Fixed, 0,3,2,1
-===========  =========  ==============  ==============
-128          28         29              31
-129          28         29              30
-130          28         30              30
-131 to 134   27         29              29
-135 to 138   28         29              29
-139 to 140   29         28              28
-141 to 142   29         29              28
-143 to 145   30         29              28
-146          30         30              28
-147          29         29              28
-148 to 151   30         30              28
-152 to 153   31         30              28
-154 to 155   31         30              29
-156          31         31              29
-157 to 158   32         31              29
-159 to 162   32         31              30
-163 to 164   30         30              29
-165 to 167   30         31              29
-168          31         31              29
-169 to 170   31         31              28
-171          30         31              28
-172 to 178   30         32              28
-179          29         31              28
-180          29         31              29
-181 to 183   29         32              29
-184 to 185   29         31              29
-186          29         31              30
-187 to 188   28         31              30
-189 to 191   28         32              30
-192 to 193   28         32              31
-194          29         32              31
-195 to 196   28         32              30
-197 to 200   28         32              31
-201          28         33              31
-202          29         33              31
-203 to 204   29         33              32
-205 to 206   29         32              32
-207 to 208   30         32              32
-209 to 210   30         32              33
-211          29         32              33
-212 to 213   30         32              33
-214 to 215   30         33              34
-216 to 217   30         32              34
-218 to 219   31         32              34
-220 to 222   31         32              35
-223 to 226   31         33              35
-227 to 228   29         32              34
-229 to 236   30         32              34
-237 to 241   29         32              34
-242          29         33              34
-243          28         33              34
-244 to 247   29         33              33
-248          28         33              33
-249 to 256   29         33              33
-===========  =========  ==============  ==============
+===========  =========  ================  ==============  ==============
+Slot cycles  Map-order  Map-order, ideal  Fixed, 0,1,3,2  Fixed, 0,3,2,1
+===========  =========  ================  ==============  ==============
+128          28         28                29              31
+129          28         28                29              30
+130          28         28                30              30
+131 to 134   27         27                29              29
+135 to 137   28         28                29              29
+138          29         28                29              29
+139 to 140   29         29                28              28
+141 to 142   29         29                29              28
+143 to 145   30         30                29              28
+146          31         30                30              28
+147          30         29                29              28
+148 to 150   30         30                30              28
+151          31         30                30              28
+152 to 153   31         31                30              28
+154 to 155   31         31                30              29
+156          32         31                31              29
+157 to 158   32         32                31              29
+159 to 162   32         32                31              30
+163 to 164   30         30                30              29
+165 to 167   30         30                31              29
+168          31         31                31              29
+169 to 170   31         31                31              28
+171          30         30                31              28
+172 to 178   30         30                32              28
+179          29         29                31              28
+180          29         29                31              29
+181 to 183   29         29                32              29
+184 to 185   29         29                31              29
+186          29         29                31              30
+187 to 188   28         28                31              30
+189 to 190   28         28                32              30
+191          29         28                32              30
+192 to 193   29         28                32              31
+194          29         29                32              31
+195 to 196   28         28                32              30
+197 to 200   28         28                32              31
+201          29         28                33              31
+202          29         29                33              31
+203 to 204   29         29                33              32
+205 to 206   29         29                32              32
+207 to 208   30         30                32              32
+209 to 210   30         30                32              33
+211          29         29                32              33
+212 to 213   30         30                32              33
+214 to 215   30         30                33              34
+216 to 217   30         30                32              34
+218 to 219   31         31                32              34
+220 to 222   31         31                32              35
+223 to 226   31         31                33              35
+227 to 228   29         29                32              34
+229 to 236   30         30                32              34
+237 to 241   29         29                32              34
+242          29         29                33              34
+243          29         28                33              34
+244 to 247   29         29                33              33
+248          29         28                33              33
+249 to 254   29         29                33              33
+===========  =========  ================  ==============  ==============
 
 The map-order rotation keeps every spread map within the 32 pages at every slot length from 16 to 256.
-The margin is zero at 157 to 162 cycles, where 32 pages are needed, and at least one page elsewhere.
-The worst fragment length is 737 words in all but twelve of the 2,238 cases, because its last page holds a single word.
+The margin is zero at 156 to 162 cycles, where 32 pages are needed, and at least one page elsewhere.
+The hold, the burst and the jitter add one page at 26 of the 241 slot lengths (16, 20, 44, 56, 70, 72, 82, 92, 95, 106, 116, 122, 123, 138, 146, 147, 151, 156, 191 to 193, 201, 243, 248, 255 and 256 cycles) and nothing at the others.
+The worst fragment length is 737 words, because its last page holds a single word.
 The fixed rotation would need up to 33 pages for the four orders of the 0,1,3,2 class from 201 cycles on, and up to 35 for the stepping-down map at 220 to 226 cycles.
+
+Witnesses
+~~~~~~~~~
+
+For every slot length from 157 to 162, and for 156, where the sweep also reaches 32 pages, the model prints its worst case as a witness.
+Each is a 737-word fragment whose marker is held the minimum of one cycle, so the lanes are aligned.
+The peak falls in the fifth timeframe of a run that starts with an empty input, when that timeframe allocates its twelfth page.
+The witnesses are kept in ``tests/cases/page_witnesses.txt`` and replayed on the RTL by ``make bench-witness``, which builds the testbench with probes into the design and runs the lanes at exactly +100 and -100 ppm.
+
+.. list-table:: Witnesses, 737-word fragments, marker held one cycle, map 0,1,2,3 (run r11)
+   :header-rows: 1
+   :widths: 12 18 14 14 14 14 14
+
+   * - Slot cycles
+     - Fifth timeframe's start in the rotation
+     - Cycle of the peak
+     - Model, closed form
+     - Model, replayed
+     - RTL, input 0
+     - Model on the RTL's writes
+   * - 156
+     - 146 of 624
+     - 28
+     - 32
+     - 31
+     - 31
+     - 31
+   * - 157
+     - 143 of 628
+     - 21
+     - 32
+     - 32
+     - 32
+     - 32
+   * - 158
+     - 140 of 632
+     - 14
+     - 32
+     - 32
+     - 32
+     - 32
+   * - 159
+     - 137 of 636
+     - 7
+     - 32
+     - 32
+     - 32
+     - 32
+   * - 160
+     - 134 of 640
+     - 0
+     - 32
+     - 32
+     - 32
+     - 32
+   * - 161
+     - 131 of 644
+     - 637
+     - 32
+     - 32
+     - 32
+     - 32
+   * - 162
+     - 127 of 648
+     - 633
+     - 32
+     - 32
+     - 30
+     - 32
+
+The page count is taken as the model takes it: the pages in use in a cycle that asks for a page, with the page asked for.
+A page released in that same cycle is still counted, because it can be allocated only from the next cycle on.
+A page is lost exactly when this count would exceed 32.
+
+The model frees a page when the first word of the next page is read.
+The RTL frees it when its last word is read, if the next page already exists, or else in the first cycle of its queue's slot in which the next page exists.
+A page is therefore never freed later in the RTL than in the model, and the model's count is an upper bound.
+Replayed through the model, the write cycles of the RTL runs give two pages more than the RTL at 162 cycles and the RTL's peak elsewhere.
+Replayed with the RTL's rule of release (``--release rtl``), they give the RTL's peak at every witness, and ``make bench-witness`` fails when they do not.
+
+With the lanes aligned and at exactly +100 and -100 ppm, the RTL needs all 32 of its pages at 157 to 161 cycles and loses no word.
+No page is to spare at 156 to 162 cycles by the model's bound, and at 157 to 161 cycles in the RTL runs.
+At every other slot length a spread map leaves at least one page free in the model.
 
 A map that is not spread overloads its outputs.
 With the map 0, 0, 1, 1 and 768-word fragments, each input receives two fragments per four timeframes for each of two outputs that serve it a quarter of the time.
@@ -648,7 +754,8 @@ It holds the frame format (descriptor packing, CRC-32, splitting of a fragment i
 
 The occupancy is computed in closed form per service window, because the four queues of an input do not interact as long as each is read out before its next fragment arrives.
 The model checks that condition for every case and fails where it does not hold.
-The closed form is checked against a cycle-by-cycle simulation of the same input on sample cases, and the worst case of every class at the main slot lengths is replayed cycle by cycle and must give the same peak.
+The closed form is checked against a cycle-by-cycle simulation of the same input on ten sample cases, four of them with a held marker and two with every word a cycle late.
+The worst case at the main slot lengths and every witness are replayed cycle by cycle, once with every word at its earliest cycle and once at its latest, and neither replay may exceed the closed form.
 Clock ratios are held as exact integers, so both forms round in the same cycle.
 
 .. list-table:: Model runs
@@ -658,13 +765,19 @@ Clock ratios are held as exact integers, so both forms round in the same cycle.
    * - Command
      - Does
    * - ``python3 model/ts_model.py --check``
-     - Frame self test, cross check, and a sweep of every fragment length over nine slot lengths under the map-order rotation. Exits non-zero when a test fails or a spread map needs more than ``--pages`` pages (32 by default). About 3 s.
-   * - ``python3 model/ts_model.py --sweep``
-     - Full sweep as in Queue depth, the cycle-by-cycle replays, the class check of all 24 permutations and the map 0, 0, 1, 1. About 5 minutes on two processes.
+     - Frame self test, cross check, and a sweep of every fragment length over nine slot lengths under the map-order rotation, with one sub-cycle phase. Exits non-zero when a test fails or a spread map needs more than ``--pages`` pages (32 by default). About 45 s on four processes (``--workers 4``).
+   * - ``python3 model/ts_model.py --sweep --witness-file tests/cases/page_witnesses.txt``
+     - Full sweep of the map-order rotation as in Queue depth, the witnesses and their file, the cycle-by-cycle replays, the class check of all 24 permutations and the map 0, 0, 1, 1. About 45 minutes on ten processes (``--workers 10``).
+   * - ``python3 model/ts_model.py --sweep --effects none --fixed``
+     - The ideal columns and the fixed rotation in Queue depth. About 7 minutes on three processes.
+   * - ``python3 model/ts_model.py --replay LOG SLOT MAP``
+     - Replays the write cycles of input 0 that a witness run of the probe bench logged, and prints the peak that the model's page and read rules give for them. With ``--release rtl`` a page is freed at its last word, as in the RTL.
    * - ``python3 model/ts_model.py --check --pages 28``
-     - Must exit non-zero, since 30 pages are needed at 16-cycle slots.
+     - Must exit non-zero, since 31 pages are needed at 16-cycle slots.
 
-The tables in Queue depth were made by: python3 model/ts_model.py --sweep
+The map-order column and the witnesses in Queue depth were made by python3 model/ts_model.py --sweep --witness-file tests/cases/page_witnesses.txt, and the ideal columns and the fixed rotation by python3 model/ts_model.py --sweep --effects none --fixed.
 
-Not modelled are the burst of up to ``DEPTH/2`` words with which an early lane leaves the deskew, the cycle of synchronizer jitter on each word's arrival, and the single write port, which can delay the first word of a fragment by a cycle when it meets the previous fragment's last word.
-Each of these moves a page allocation by a few cycles at most, which matters only where the margin is zero.
+Not modelled is the snapping of a timeframe's first word to its lane's clock.
+The model starts every timeframe exactly one period after the previous one, while a lane can start it only on its next edge, up to one lane word (1.44 core cycles) later.
+The phase sweep covers this for the newest timeframe of the window but not for the older ones, whose drift allowance of one cycle covers only their markers.
+The witness runs of the probe bench start their timeframes on lane edges and stay within the model's bound.

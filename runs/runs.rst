@@ -105,6 +105,16 @@ Runs
      - 0
      - 53,299
      - 2,276,425 (cells and SRAMs)
+   * - r11
+     - see runs/r11_queue_depth.rst
+     - model sweep and witness runs (probe bench)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Setup figures are at the slow corner in mode ``func`` with 5% derate and the setup uncertainty, with ideal clocks up to placement and from sign-off's own extraction for routed runs.
 Hold figures are the worst over modes and corners.

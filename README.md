@@ -24,6 +24,9 @@ Every figure is from run r09 unless another run is named. No figure rests on an 
 | --- | --- | --- | --- |
 | Lost words, workload at 256-cycle slots, lanes drifting 360 ppm apart | 0 | 0 | r09 |
 | Lost words, skew run at 7.04 lane words with the early lane at its fullest phase | 0 | 0, early buffer at most 11 of 14 words (probe build) | r09, probes in CI of eda2a31 |
+| Lost words at the model's worst case of each slot length from 156 to 162, lanes at exactly +-100 ppm | 0 | 0, input 0 needs all 32 of its pages at 157 to 161 (probe build) | r11 |
+| Lost words, skew run at 7.04 lane words, lanes at exactly +-100 ppm | 0 | 0, early buffer at most 11 of 14 words (probe build) | r11 |
+| Pages of one input, every spread map and slot length from 16 to 256, model with the deskew hold, burst and jitter | 32 | 32 at 156 to 162 cycles, at most 31 elsewhere | r11 |
 | Lane load in the workload | >= 99% | 99.79% | r09 |
 | Slot latency, boundary to first word at the pins | 6 cycles | 5 cycles (probe build) | CI of eda2a31 |
 | Line and branch coverage | 90% | 100% and 100% | r09 |
@@ -73,10 +76,11 @@ Open, and weaknesses noted:
 
 - The core clock's skew is 0.531 ns at the slow corner, 69 ps inside its 0.6 ns limit. It is set by 17 ungated flops of output stages 3 and 0 on two leaves of the east strip, which skip the clock gate's levels and arrive at 1.670 to 1.718 ns, while the gated flops start at 1.789 ns. Without them the skew would be 0.411 ns. The tree was left as it is, since the limit is met and a change would need another full run.
 - Two mutants survive the bench, each argued equivalent but not proved: the reset of one page's end flag (`ts_queue_manager.sv:261`), which is written at every allocation before it is read, and the valid term of `wr_valid & wr_first` (`ts_queue_manager.sv:165`), redundant because the deskew raises `wr_first` only with `wr_valid`.
-- The bench's lane periods are 12.498 and 12.5025 ns, +160 and -200 ppm from 12.5 ns, so its drift is harsher than the requirement's +-100 ppm. No run at exactly +-100 ppm was made.
+- The sign-off bench's lane periods are 12.498 and 12.5025 ns, +160 and -200 ppm from 12.5 ns. The runs at exactly +-100 ppm are in the probe build (`make bench-witness`), since the sign-off bench has its twelve runs.
 - At exactly 8 words of skew a late marker is still aligned, because the deskew round lasts 12 core cycles (8.35 words). The discard beyond the tolerance shows from 8.42 words on in the skew run.
 - The RTL does not compile in Icarus (unpacked array parameters in `ts_deskew` and `ts_regs`), so the four-state check runs on the synthesized netlist.
-- At slot lengths of 157 to 162 cycles the model needs exactly 32 of 32 pages, with no margin, and it leaves out the deskew burst and synchronizer jitter.
+- The queues have no page to spare at 156 to 162-cycle slots. The model, which now holds the deskew hold and burst, synchronizer jitter and the write port, needs 32 of 32 pages there, and the RTL needs all 32 at 157 to 161 cycles in the witness runs, losing no word (run r11). The model bounds the RTL from above, since it frees a page one read later, and it does not snap a timeframe's start to its lane's clock edge.
+- The witness runs aim input 0 only, at the minimum hold of the worst case. Holds other than the worst are swept by the model but not run on the RTL, and the RTL simulation has no synchronizer jitter.
 - The LEF's antenna areas carry no layer, and the block alone cannot show that the chip's nets into its inputs pass the strict antenna deck. Only the chip's GDS can show it.
 - Metal density is not checked, by sign-off or here, and the block has no metal fill. The kit's extra DRC rules ran in r09 but not in the release run, which leaves them out at this size.
 
@@ -86,8 +90,8 @@ The tools are the installed `signoff` command (the project's sign-off, version 1
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: bench, mutants and coverage under `signoff`, the model check, the flow through placement, `signoff --early`, the floorplan check, the probe build and the negative cases of the own checks. `.ci/run` calls it. |
-| `make signoff` | The flow from a clean checkout to GDS, the hand-off views, `signoff run` in full, the own checks on the final database with each corner's SPEF and their bad cases, the view checks, the strict antenna deck, and a row of the run table. `SIGNOFF_RECORD=1` renews `runs/signoff.csv` and `RUN=` names the row. |
+| `make ci` | The test command: bench, mutants and coverage under `signoff`, the model check, the flow through placement, `signoff --early`, the floorplan check, the probe build with the witness runs, and the negative cases of the own checks. `.ci/run` calls it. |
+| `make signoff` | The flow from a clean checkout to GDS, the hand-off views, `signoff run` in full, the own checks on the final database with each corner's SPEF and their bad cases, the view checks, the strict antenna deck, the model check, the probe build with the witness runs, and a row of the run table. `SIGNOFF_RECORD=1` renews `runs/signoff.csv` and `RUN=` names the row. |
 | `make bench` | `signoff run signoff/marialite_ts.toml --only lock,design,bench,mutants,coverage` |
 | `make flow` | Synthesis, floorplan, scan replacement, power grid, placement and reset trees in `build/flow/results/` |
 | `make gds` | The rest of the flow: scan stitching, clock trees, global and detailed routing, repair after routing, the ECO stage, fill and the GDS |
@@ -95,13 +99,14 @@ The tools are the installed `signoff` command (the project's sign-off, version 1
 | `make check-views` | The views read back in fresh OpenROAD sessions, and the LEF against the outline and the GDS pins |
 | `make antenna-strict` | The stricter copy of the kit's antenna deck on the final GDS (about 11 minutes), with `make antenna-strict-case` |
 | `make bench-probes` | The bench built with probes into the design: elastic fill, slot latency and counters read or cleared in their counting cycle, with `make bench-probes-cases` |
+| `make bench-witness` | The model's queue-depth witnesses and the skew run, in the probe build with the lanes at exactly +-100 ppm, each witness compared with the model's replay of its write cycles, with `make bench-witness-cases` |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | Utilization over the L, keep-outs, pin sides, macro orientation and routing layers of the placed design |
 | `make checks` | The own checks: four-state, clock trees, Gray buses, utilization over the L and scan shift |
 | `make check-cases`, `make check-views-cases` | The bad inputs on which each own check must fail |
 | `make model-check` | The reference model's quick check, and its case that must fail |
 | `make picture`, `make layout-image` | The layout picture of the placed database or of the GDS |
-| `python3 model/ts_model.py --sweep` | The full queue-depth sweep (about five minutes) |
+| `python3 model/ts_model.py --sweep --witness-file tests/cases/page_witnesses.txt --workers 10` | The full queue-depth sweep with the write-side effects, and the witness file (about 45 minutes) |
 
 Each flow stage saves a database and reruns only when the content of its inputs changes.
 `build/` may be a link to a cache folder.
