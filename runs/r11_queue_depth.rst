@@ -48,6 +48,37 @@ The write port adds nothing beyond the minimum hold of one cycle, because a mark
 The effects add one page at 26 of the 241 slot lengths, and no slot length needs more than 32.
 The sweep without them reproduces the tables of r09's model.
 
+The sweep printed the worst case of every slot length at which one input needs 31 pages or more, under the map 0,1,2,3 (any spread map gives the same):
+
+::
+
+   witness slot 16 length 737 map 0123: 31 pages (cycle replay 31/30), timeframe 4 of the run at phase 2 of 64 with sub-cycle fraction 0.000, marker held 11 cycles, peak at cycle 36 of the rotation at page 24
+   witness slot 146 length 737 map 0123: 31 pages (cycle replay 30/29), timeframe 4 of the run at phase 294 of 584 with sub-cycle fraction 0.000, marker held 12 cycles, peak at cycle 32 of the rotation at page 8
+   witness slot 151 length 737 map 0123: 31 pages (cycle replay 30/30), timeframe 4 of the run at phase 222 of 604 with sub-cycle fraction 0.000, marker held 7 cycles, peak at cycle 32 of the rotation at page 10
+   witness slot 152 length 737 map 0123: 31 pages (cycle replay 30/31), timeframe 4 of the run at phase 170 of 608 with sub-cycle fraction 0.000, marker held 1 cycles, peak at cycle 22 of the rotation at page 11
+   witness slot 153 length 737 map 0123: 31 pages (cycle replay 30/31), timeframe 4 of the run at phase 163 of 612 with sub-cycle fraction 0.000, marker held 1 cycles, peak at cycle 11 of the rotation at page 11
+   witness slot 154 length 737 map 0123: 31 pages (cycle replay 31/31), timeframe 4 of the run at phase 156 of 616 with sub-cycle fraction 0.000, marker held 1 cycles, peak at cycle 0 of the rotation at page 11
+   witness slot 155 length 737 map 0123: 31 pages (cycle replay 31/31), timeframe 4 of the run at phase 149 of 620 with sub-cycle fraction 0.000, marker held 1 cycles, peak at cycle 609 of the rotation at page 11
+   witness slot 156 length 737 map 0123: 32 pages (cycle replay 31/31), timeframe 4 of the run at phase 146 of 624 with sub-cycle fraction 0.000, marker held 1 cycles, peak at cycle 28 of the rotation at page 12
+   witness slot 157 length 737 map 0123: 32 pages (cycle replay 32/32), timeframe 4 of the run at phase 143 of 628 with sub-cycle fraction 0.000, marker held 1 cycles, peak at cycle 21 of the rotation at page 12
+   witness slot 158 length 737 map 0123: 32 pages (cycle replay 32/32), timeframe 4 of the run at phase 140 of 632 with sub-cycle fraction 0.000, marker held 1 cycles, peak at cycle 14 of the rotation at page 12
+   witness slot 159 length 737 map 0123: 32 pages (cycle replay 32/32), timeframe 4 of the run at phase 137 of 636 with sub-cycle fraction 0.000, marker held 1 cycles, peak at cycle 7 of the rotation at page 12
+   witness slot 160 length 737 map 0123: 32 pages (cycle replay 32/32), timeframe 4 of the run at phase 134 of 640 with sub-cycle fraction 0.000, marker held 1 cycles, peak at cycle 0 of the rotation at page 12
+   witness slot 161 length 737 map 0123: 32 pages (cycle replay 32/32), timeframe 4 of the run at phase 131 of 644 with sub-cycle fraction 0.000, marker held 1 cycles, peak at cycle 637 of the rotation at page 12
+   witness slot 162 length 737 map 0123: 32 pages (cycle replay 32/32), timeframe 4 of the run at phase 127 of 648 with sub-cycle fraction 0.000, marker held 1 cycles, peak at cycle 633 of the rotation at page 12
+   witness slot 168 length 737 map 0123: 31 pages (cycle replay 30/31), timeframe 4 of the run at phase 72 of 672 with sub-cycle fraction 0.000, marker held 1 cycles, peak at cycle 670 of the rotation at page 14
+   witness slot 169 length 737 map 0123: 31 pages (cycle replay 30/31), timeframe 4 of the run at phase 73 of 676 with sub-cycle fraction 0.000, marker held 1 cycles, peak at cycle 671 of the rotation at page 14
+   witness slot 170 length 737 map 0123: 31 pages (cycle replay 30/31), timeframe 4 of the run at phase 74 of 680 with sub-cycle fraction 0.000, marker held 1 cycles, peak at cycle 672 of the rotation at page 14
+   witness slot 218 length 737 map 0123: 31 pages (cycle replay 30/31), timeframe 4 of the run at phase 207 of 872 with sub-cycle fraction 0.000, marker held 1 cycles, peak at cycle 25 of the rotation at page 16
+   witness slot 219 length 737 map 0123: 31 pages (cycle replay 30/31), timeframe 4 of the run at phase 203 of 876 with sub-cycle fraction 0.000, marker held 1 cycles, peak at cycle 17 of the rotation at page 16
+   witness slot 220 length 737 map 0123: 31 pages (cycle replay 30/31), timeframe 4 of the run at phase 198 of 880 with sub-cycle fraction 0.000, marker held 1 cycles, peak at cycle 8 of the rotation at page 16
+   witness slot 221 length 737 map 0123: 31 pages (cycle replay 31/31), timeframe 4 of the run at phase 193 of 884 with sub-cycle fraction 0.000, marker held 1 cycles, peak at cycle 883 of the rotation at page 16
+   witness slot 222 length 737 map 0123: 31 pages (cycle replay 31/31), timeframe 4 of the run at phase 188 of 888 with sub-cycle fraction 0.000, marker held 1 cycles, peak at cycle 878 of the rotation at page 16
+   witness slot 223 length 737 map 0123: 31 pages (cycle replay 31/31), timeframe 4 of the run at phase 184 of 892 with sub-cycle fraction 0.000, marker held 1 cycles, peak at cycle 874 of the rotation at page 16
+   witness slot 224 length 737 map 0123: 31 pages (cycle replay 31/31), timeframe 4 of the run at phase 179 of 896 with sub-cycle fraction 0.000, marker held 1 cycles, peak at cycle 869 of the rotation at page 16
+   witness slot 225 length 737 map 0123: 31 pages (cycle replay 31/31), timeframe 4 of the run at phase 174 of 900 with sub-cycle fraction 0.000, marker held 1 cycles, peak at cycle 10 of the rotation at page 17
+   witness slot 226 length 737 map 0123: 31 pages (cycle replay 31/31), timeframe 4 of the run at phase 169 of 904 with sub-cycle fraction 0.000, marker held 1 cycles, peak at cycle 215 of the rotation at page 2
+
 Witness runs
 ------------
 

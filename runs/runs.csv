@@ -8,4 +8,5 @@ r06,c3ef7ff,"RTL bench, mutants, coverage",,,,,,,
 r07,5429ed0 (doc modified),"routed, GDS, full sign-off (FAIL)",+0.201,0.000,+0.058,0,0,"52,948","2,273,233 (cells and SRAMs)"
 r08,ca9df15,"routed, GDS, full sign-off (PASS)",+0.199,0.000,+0.057,0,0,"52,949","2,273,311 (cells and SRAMs)"
 r09,eda2a31 (signoff.csv renewed by the run),"routed, GDS, full sign-off (PASS)",+0.217,0.000,+0.097,0,0,"53,299","2,276,425 (cells and SRAMs)"
-r11,see runs/r11_queue_depth.rst,model sweep and witness runs (probe bench),,,,,,,
+r11,8814086,model sweep and witness runs (probe bench),,,,,,,
+r12,8814086,"routed, GDS, full sign-off (PASS)",+0.217,0.000,+0.097,0,0,"53,299","2,276,425 (cells and SRAMs)"

@@ -106,7 +106,7 @@ Runs
      - 53,299
      - 2,276,425 (cells and SRAMs)
    * - r11
-     - see runs/r11_queue_depth.rst
+     - 8814086
      - model sweep and witness runs (probe bench)
      -
      -
@@ -115,6 +115,16 @@ Runs
      -
      -
      -
+   * - r12
+     - 8814086
+     - routed, GDS, full sign-off (PASS)
+     - +0.217
+     - 0.000
+     - +0.097
+     - 0
+     - 0
+     - 53,299
+     - 2,276,425 (cells and SRAMs)
 
 Setup figures are at the slow corner in mode ``func`` with 5% derate and the setup uncertainty, with ideal clocks up to placement and from sign-off's own extraction for routed runs.
 Hold figures are the worst over modes and corners.

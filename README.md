@@ -8,17 +8,21 @@ The block is one flat level, `marialite_ts`, with an L-shaped outline that fits 
 
 The picture is the routed GDS of run r09, with the eight SRAMs in one column and the PHY's notch at the lower left.
 
-The design is signed off by run r09, `make signoff RUN=r09 SIGNOFF_RECORD=1 NUM_CORES=6` at commit eda2a31 in a fresh clone with an empty build folder.
-It gave SIGNOFF PASS in both modes at the slow, typical and fast corners, with the outline goals, and every own check passed with its bad cases failing.
-The view check failed in that run on a path fault of its own script, and passed with all its bad cases after the fix (commit fa692e6) on the same build, without any view being written again.
+Release 1.1 is the commit that adds `runs/r12_release_1_1.rst`.
+It adds to release 1.0 the queue depth at the slot lengths with no page to spare (run r11, `runs/r11_queue_depth.rst`).
+The reference model now holds the deskew hold and burst, synchronizer jitter and the write port, and the probe bench replays its worst cases on the RTL with the lanes at exactly +-100 ppm.
+No word was lost, so the RTL, the flow and the layout are those of release 1.0.
+The design is signed off by run r12, `make signoff RUN=r12 NUM_CORES=6` at commit 8814086 in a fresh clone with an empty build folder.
+It gave `SIGNOFF PASS marialite_ts: 30 passed; not applicable: frozen, rebuilt, levels, faults` in both modes at the slow, typical and fast corners, with the outline goals and the record check at 23 of 23, and every own check passed with its bad cases failing (`runs/r12_release_1_1.rst`).
+Its figures equal those of r09, and its views other than the GDS and SPEF are byte for byte r09's.
 
-Release 1.0 is commit 588d76f.
-The release run r10, `signoff run signoff/marialite_ts.toml --release` at that commit on the build of r09, gave `SIGNOFF PASS marialite_ts: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with the record check holding all 23 figures within 2% of r09's (`runs/r10_release.rst`).
+Release 1.0 is commit 588d76f, signed off by run r09 (`make signoff RUN=r09 SIGNOFF_RECORD=1 NUM_CORES=6` at commit eda2a31) and its release run r10 (`runs/r10_release.rst`).
+It is rebuilt by `make signoff NUM_CORES=6` in a fresh clone of commit 588d76f with an empty build folder.
 The hand-off views and how the chip uses them are described in `doc/integration.rst`.
 
 ## Targets and results
 
-Every figure is from run r09 unless another run is named. No figure rests on an abstract or a typical-only model: the SRAM has Liberty views at every corner, and the timing, power and drop figures are sign-off's on the extracted layout.
+Every figure is from run r09 unless another run is named. Run r12 rebuilt the same database and gave the same figures. No figure rests on an abstract or a typical-only model: the SRAM has Liberty views at every corner, and the timing, power and drop figures are sign-off's on the extracted layout.
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
@@ -44,9 +48,9 @@ Every figure is from run r09 unless another run is named. No figure rests on an 
 | DRC and LVS of the GDS | clean | clean | r09 |
 | Antennas, strict copy of the kit's deck | ratio up to 220 | no violation (11 minutes on the GDS) | r09 |
 | Outline | 2,080 x 2,370 um | 2,080 x 2,370 um, 4,929,600 um2 | r09 |
-| Sign-off | SIGNOFF PASS in both modes | SIGNOFF PASS | r09 |
+| Sign-off | SIGNOFF PASS in both modes | SIGNOFF PASS | r09, r12 |
 
-The record of the run is `runs/r09_clean_signoff.rst`, with the run table in `runs/runs.rst` and sign-off's figures in `runs/signoff.csv`.
+The records of the runs are `runs/r09_clean_signoff.rst` and `runs/r12_release_1_1.rst`, with the run table in `runs/runs.rst` and sign-off's figures in `runs/signoff.csv`.
 
 ## Outline
 
