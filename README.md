@@ -8,13 +8,14 @@ The block is one flat level, `marialite_ts`, with an L-shaped outline that fits 
 
 The picture is the routed GDS of run r09, with the eight SRAMs in one column and the PHY's notch at the lower left.
 
-Release 1.1 is the commit that adds `runs/r12_release_1_1.rst`.
+Release 1.1 is commit 584b80d.
 It adds to release 1.0 the queue depth at the slot lengths with no page to spare (run r11, `runs/r11_queue_depth.rst`).
 The reference model now holds the deskew hold and burst, synchronizer jitter and the write port, and the probe bench replays its worst cases on the RTL with the lanes at exactly +-100 ppm.
 No word was lost, so the RTL, the flow and the layout are those of release 1.0.
 The design is signed off by run r12, `make signoff RUN=r12 NUM_CORES=6` at commit 8814086 in a fresh clone with an empty build folder.
 It gave `SIGNOFF PASS marialite_ts: 30 passed; not applicable: frozen, rebuilt, levels, faults` in both modes at the slow, typical and fast corners, with the outline goals and the record check at 23 of 23, and every own check passed with its bad cases failing (`runs/r12_release_1_1.rst`).
 Its figures equal those of r09, and its views other than the GDS and SPEF are byte for byte r09's.
+The release run r13, `signoff run signoff/marialite_ts.toml --release` at commit 584b80d on the build of r12, gave `SIGNOFF PASS marialite_ts: 30 passed; not applicable: frozen, rebuilt, levels, faults` (`runs/r13_release.rst`).
 
 Release 1.0 is commit 588d76f, signed off by run r09 (`make signoff RUN=r09 SIGNOFF_RECORD=1 NUM_CORES=6` at commit eda2a31) and its release run r10 (`runs/r10_release.rst`).
 It is rebuilt by `make signoff NUM_CORES=6` in a fresh clone of commit 588d76f with an empty build folder.
