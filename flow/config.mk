@@ -90,6 +90,12 @@ export ANTENNA_CELL = sg13g2_antennanp
 export ANTENNA_ITERATIONS = 5
 export ANTENNA_RATIO_MARGIN = 10
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+# Repair at global route keeps slew and capacitance this many percent under
+# their limits. On release 1.0's database, a tenth of the nets longer than
+# 400 um came out of detailed routing with 1.8 to 1.95 times the wire
+# capacitance of their global-route estimate (runs/r17_route_estimate.rst),
+# and a weak driver on such a net then breaks the slew limit.
+export GRT_REPAIR_MARGIN = 40
 
 # decap
 # Release 1.0 drew 52.3 mW at the typical corner (run r09), a switched
@@ -122,3 +128,6 @@ export ROUTE_LEAF_WINDOW = 0.42
 
 # ECO on the repaired database
 export ECO_MARGIN = 10
+# After the electrical fixes, drivers on paths under this setup slack are
+# sized up in place (no buffers), on the same margined parasitics.
+export ECO_SETUP_MARGIN = 0.05

@@ -120,50 +120,70 @@ foreach pin $violators {
   dict set drivers [driver_of $pin] $pin
 }
 
-if {[dict size $drivers] > 0} {
-  remove_fill
-  set before [net_signatures]
-  global_route -start_incremental
+# Setup is repaired after the electrical fixes by sizing drivers up in
+# place, on the same margined parasitics: no buffer is added, so no net
+# changes its pins, and only the resized cells' wires are routed again.
+remove_fill
+set before [net_signatures]
+set masters [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
 
-  # Cells that keep their place are locked while the sized ones are
-  # legalized, so that only these move.
-  set sized [list]
-  set buffers 0
-  dict for {driver pin} $drivers {
-    set inst [$driver getInst]
-    set master [$inst getMaster]
-    set larger ""
-    if {![$master isBlock]} {
-      set larger [next_size $master $dont_use]
-    }
-    if {$larger eq ""} {
-      set buffer [buffer_output $driver eco_buffer_$buffers]
-      puts "buffer [$inst getName]/[[$driver getMTerm] getName] by [$buffer getName] ($pin)"
-      lappend sized $buffer
-      incr buffers
-      continue
-    }
-    puts "size [$inst getName]: [$master getName] -> [$larger getName] ($pin)"
-    $inst swapMaster $larger
+set sized [list]
+set buffers 0
+dict for {driver pin} $drivers {
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  set larger ""
+  if {![$master isBlock]} {
+    set larger [next_size $master $dont_use]
+  }
+  if {$larger eq ""} {
+    set buffer [buffer_output $driver eco_buffer_$buffers]
+    puts "buffer [$inst getName]/[[$driver getMTerm] getName] by [$buffer getName] ($pin)"
+    lappend sized $buffer
+    incr buffers
+    continue
+  }
+  puts "size [$inst getName]: [$master getName] -> [$larger getName] ($pin)"
+  $inst swapMaster $larger
+  lappend sized $inst
+}
+
+report_worst_slack -max -digits 3
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
+  -skip_pin_swap -skip_buffer_removal -skip_last_gasp -skip_vt_swap -skip_crit_vt_swap
+report_worst_slack -max -digits 3
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]
+      && [lsearch -exact $sized $inst] < 0} {
+    puts "size for setup $name: [dict get $masters $name] -> [[$inst getMaster] getName]"
     lappend sized $inst
   }
-  set locked [list]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $sized $inst] < 0} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  make_room $sized $::env(DECAP_YIELD)
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  global_route -end_incremental -congestion_report_file $reports/8_3_congestion.rpt
-
-  remove_changed_wires $before
-  route_again $reports/8_3_eco_drc.rpt $reports/8_3_eco_antennas.rpt
 }
+puts "cells sized or added by the ECO: [llength $sized]"
+
+# Cells that keep their place are locked while the changed ones are
+# legalized, so that only these move.
+set locked [list]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $sized $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+make_room $sized $::env(DECAP_YIELD)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/8_3_congestion.rpt
+
+remove_changed_wires $before
+route_again $reports/8_3_eco_drc.rpt $reports/8_3_eco_antennas.rpt
 
 write_stage 8_3_eco

@@ -82,7 +82,9 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # repair with global-route parasitics
-repair_design -match_cell_footprint
+# Slew and capacitance keep a margin, since long nets extract at up to
+# twice their estimate after detailed routing, where repair is dear.
+repair_design -match_cell_footprint -slew_margin $::env(GRT_REPAIR_MARGIN) -cap_margin $::env(GRT_REPAIR_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 global_route -start_incremental
