@@ -3,7 +3,9 @@ Integration
 
 Marialite-TS is delivered as a hardened block, ``marialite_ts``, with an L-shaped outline that wraps around the receive PHY.
 The chip places four copies, each with its PHY in the notch.
-The views in this document come from run r09 at commit eda2a31 (``make signoff RUN=r09 SIGNOFF_RECORD=1`` in a fresh clone with an empty build folder), and every figure below is from that run unless another run is named.
+The views in this document are those of release 1.2, from run r18 at commit f6436bd (``make -j2 signoff RUN=r18 NUM_CORES=6 SIGNOFF_RECORD=1`` in a fresh clone with an empty build folder), and every figure below is from that run unless another run is named.
+Release 1.2 is a new layout of release 1.0's netlist: its LEF outline and pins equal release 1.0's, as sign-off's frozen comparison of r18's final database with 1.0's routed database shows (ports, pins, pin order and outline 0 changes; logic 0 changes beside the 101 spare flops that its except list allows), and ``make check-views`` shows the LEF equal to that database's outline and the GDS pins.
+The GDS, the netlist, the SPEF, the Liberty views and the register-port reports are new; the SDCs are those of release 1.0.
 
 Outline and keep-outs
 ---------------------
@@ -120,10 +122,10 @@ The chip's TopMetal2 straps must run horizontally across the L and connect to ea
      - Result
    * - Block, from its TopMetal1 stripes (sign-off, every stripe a source)
      - 3%
-     - 0.087% (1.05 mV)
+     - 0.251% (3.01 mV), 0.087% (1.05 mV) in release 1.0
    * - Left for the chip's grid down to the stripes
      - 3%
-     - 2.91%
+     - 2.75%
 
 The block's figure counts every stripe as an ideal source, so the chip's own drop from its bumps to the stripes must stay within what is left of the 3%.
 
@@ -147,34 +149,38 @@ The limits are 2.7 ns of insertion for every clock, and 0.6 ns of skew for ``cor
      - Fast: skew
    * - ``core_clk``
      - 8.696 ns
-     - 1.868 / 2.200 ns
-     - 0.531 ns
-     - 0.833 / 0.984 ns
-     - 0.205 ns
+     - 1.977 / 2.283 ns
+     - 0.430 ns
+     - 0.893 / 1.031 ns
+     - 0.179 ns
    * - ``rx0_clk``
      - 12.498 ns
-     - 0.831 / 0.950 ns
-     - 0.213 ns
-     - 0.363 / 0.416 ns
-     - 0.094 ns
+     - 0.836 / 0.938 ns
+     - 0.193 ns
+     - 0.363 / 0.411 ns
+     - 0.087 ns
    * - ``rx1_clk``
      - 12.498 ns
-     - 0.837 / 0.943 ns
-     - 0.185 ns
-     - 0.368 / 0.425 ns
-     - 0.088 ns
+     - 0.836 / 0.931 ns
+     - 0.182 ns
+     - 0.368 / 0.421 ns
+     - 0.087 ns
    * - ``rx2_clk``
      - 12.498 ns
-     - 0.837 / 0.960 ns
-     - 0.229 ns
-     - 0.366 / 0.422 ns
-     - 0.105 ns
+     - 0.840 / 0.961 ns
+     - 0.224 ns
+     - 0.368 / 0.439 ns
+     - 0.117 ns
    * - ``rx3_clk``
      - 12.498 ns
-     - 0.873 / 0.991 ns
-     - 0.211 ns
-     - 0.383 / 0.433 ns
-     - 0.088 ns
+     - 0.871 / 0.985 ns
+     - 0.204 ns
+     - 0.380 / 0.431 ns
+     - 0.089 ns
+
+The mean is sign-off's; the maximum and the skew are the project's clock report (``scripts/clock_report.tcl``) on the flow's SPEF of each corner.
+The mean arrival of ``core_clk`` at the slow corner is 0.109 ns later than release 1.0's 1.868 ns, so a chip tree balanced to 1.0's views must be balanced again to 1.2's.
+The earliest ``core_clk`` sinks are now the SRAM clock pins (``u_banks3.u_sram_high.u_macro/B_CLK`` at 1.853 ns) and the latest a queue flop at 2.283 ns.
 
 In mode ``shift`` all five clocks run at 20 MHz (50 ns), with ``scan_en`` and ``test_mode`` high.
 The five clocks are asynchronous to each other in both modes, and the block contains every crossing between them.
@@ -240,28 +246,28 @@ These paths are not arcs of the Liberty views, so their figures are given here.
      - Fast
    * - ``reg_addr`` pin to first flop (worst ``reg_addr[0]``)
      - 4.0 ns
-     - 0.239 ns
-     - 0.089 ns
+     - 0.277 ns
+     - 0.101 ns
    * - ``reg_req`` pin to first synchronizer flop
      - 4.0 ns
-     - 0.111 ns
-     - 0.047 ns
-   * - ``reg_wdata`` pin to first flop (worst ``reg_wdata[1]``)
+     - 0.114 ns
+     - 0.048 ns
+   * - ``reg_wdata`` pin to first flop (worst ``reg_wdata[2]``)
      - 4.0 ns
-     - 0.140 ns
-     - 0.058 ns
+     - 0.149 ns
+     - 0.061 ns
    * - ``reg_write`` pin to first flop
      - 4.0 ns
-     - 0.130 ns
-     - 0.054 ns
+     - 0.134 ns
+     - 0.056 ns
    * - ``reg_ack`` flop clock pin to pin
      - 4.0 ns
-     - 0.650 ns
+     - 0.656 ns
      - 0.259 ns
    * - ``reg_rdata`` flop clock pin to pin (worst ``reg_rdata[23]``)
      - 4.0 ns
-     - 0.717 ns
-     - 0.277 ns
+     - 0.720 ns
+     - 0.278 ns
 
 The chip must hold each wire from the slow-control block to a ``reg_*`` input, and from ``reg_ack`` and ``reg_rdata`` back to it, to 4.0 ns (``set_max_delay 4.0 -datapath_only`` between the two blocks' pins).
 With both halves at 4.0 ns, ``reg_rdata`` is settled at the master at least 0.7 ns before ``reg_ack`` rises there, and address and data are settled at their first flops more than one core cycle before the synchronized request samples them.
@@ -370,15 +376,15 @@ The tester must drive all five clocks in shift, the lane clocks through the PHY'
 Spare cells and decap
 ---------------------
 
-Release 1.2, which is not yet signed off, adds spare cells and decap to the layout of release 1.0, and the rest of this document still describes the views of release 1.0.
-The block then holds 101 clusters of spare cells for a metal-only fix after tape-out, spread so that every point of a placement row is within 150 um of a full cluster.
+Release 1.2 adds spare cells and decap to the layout of release 1.0.
+The block holds 101 clusters of spare cells for a metal-only fix after tape-out, spread so that every point of a placement row is within 150 um of a full cluster.
 Each cluster has a two-input NAND and NOR, two inverters, a buffer, a two-input multiplexer, an XOR, an AND-OR, a scan flop with asynchronous reset, a tie-high cell, and the tie-low cell that ties every spare input of the cluster.
 The spare outputs are open, and the flops are held in reset with their clock low, off every clock tree, reset tree and scan chain.
 ``marialite_ts_spares.csv`` lists each spare with its place in the block's N orientation, so that an ECO on the chip can find the nearest ones.
 A fix connects a spare's inputs in place of its tie, and its output to the logic, in the metal layers alone.
 The specification gives the plan and its reasons.
 
-It also holds 3,156 pF of decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) at the typical corner, ten times the capacitance that it switches in a core cycle.
+It also holds 3,097 pF in 93,298 cells of decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) at the typical corner, about ten times the capacitance that it switches in a core cycle (budget 3,156 pF; the cells that the repair after routing and the ECO stage added or resized took the place of the rest): 1,607 pF over the upper arm, 505 pF over the lower arm, 312 pF in the memory column and 674 pF in the east strip (``make check-decap``).
 They are cells of the netlist view with supply pins only, so a chip LVS sees their devices.
 
 Views
@@ -407,7 +413,7 @@ Views
    * - ``marialite_ts_register_port_<corner>.rpt``
      - Register-port paths at the slow and fast corners, as in the table above
    * - ``marialite_ts_spares.csv``
-     - From release 1.2, every spare cell with its cell, cluster, lower-left corner in um and orientation, for a metal-only ECO
+     - New in release 1.2: every spare cell with its cell, cluster, lower-left corner in um and orientation, for a metal-only ECO
 
 Each Liberty view is written in an OpenROAD session of its own, from that corner's extracted parasitics and without driving cells on the ports.
 The SRAM's fast Liberty view is at -55 C, and the standard cells' at -40 C.

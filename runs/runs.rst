@@ -155,6 +155,16 @@ Runs
      - 0 (router)
      -
      -
+   * - r17
+     - 7936228, then f6436bd from global route on its build
+     - detailed route at 7936228 (stopped before the repair, -0.777 ns); from global route at f6436bd: GDS, flow's report
+     - +0.305 (flow's extraction)
+     - 0.000
+     - +0.100
+     - 0
+     - 0 (router)
+     -
+     -
 
 Setup figures are at the slow corner in mode ``func`` with 5% derate and the setup uncertainty, with ideal clocks up to placement and from sign-off's own extraction for routed runs.
 Hold figures are the worst over modes and corners.

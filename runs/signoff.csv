@@ -7,16 +7,16 @@ marialite_ts,bench_max_skew_words,6.62
 marialite_ts,bench_max_slot_turn,3
 marialite_ts,bench_page_end_frames,8
 marialite_ts,bench_unspread_lost_words,4480
-marialite_ts,cell_area_um2,1.07122e+06
+marialite_ts,cell_area_um2,1.08982e+06
 marialite_ts,core_area_um2,4.83485e+06
 marialite_ts,die_area_um2,4.9296e+06
 marialite_ts,excepted_endpoints,1280
 marialite_ts,exceptions,20
-marialite_ts,hold_slack_ns,0.096628
+marialite_ts,hold_slack_ns,0.09953
 marialite_ts,max_delays_ns,4
 marialite_ts,period_ns,8.696
-marialite_ts,power_mw,52.2681
-marialite_ts,setup_slack_ns,0.217116
+marialite_ts,power_mw,52.6134
+marialite_ts,setup_slack_ns,0.304631
 marialite_ts,synth_cells,47007
 marialite_ts,timed_endpoints,48457
-marialite_ts,wire_length_um,3.23712e+06
+marialite_ts,wire_length_um,3.24684e+06

@@ -4,19 +4,23 @@ Marialite-TS is the four-lane timeframe traffic shaper of a detector readout swi
 It takes four receive lanes on their own 80 MHz recovered clocks, aligns them on timeframe markers, checks the CRC-32 of every fragment, queues the words in eight two-port 512x32 SRAMs as sixteen virtual output queues, and sends them through a crossbar that rotates every slot to four valid/ready output streams at 115 MHz.
 The block is one flat level, `marialite_ts`, with an L-shaped outline that fits around the receive PHY, and the chip places four copies.
 
-![Routed layout of run r09](runs/layout_routed.png)
+![Routed layout of run r18](runs/layout_r18_routed.png)
 
-The picture is the routed GDS of run r09 (release 1.0), with the eight SRAMs in one column and the PHY's notch at the lower left.
+The picture is the final GDS of run r18 (release 1.2), with the eight SRAMs in one column and the PHY's notch at the lower left; decap cells are marked green and the spare clusters red.
 
-Release 1.2 is in progress and not signed off.
-It is a new layout of release 1.0's netlist, with the same ports, pins, pin order and outline, so that the chip can place it where it placed 1.0.
-It adds 101 clusters of spare cells for a metal-only fix after tape-out, 3,156 pF of decap cells, and a buffer ahead of each core clock leaf that the extracted arrivals show early.
-The RTL, the constraints and the requirements' figures are unchanged.
-The first build, run r14 (`make -j2 signoff RUN=r14 NUM_CORES=6 SIGNOFF_RECORD=1` at commit bf8931e in a fresh clone with an empty build folder), also built release 1.0's database from commit 588d76f for the frozen comparison, equal byte for byte to r09's.
-It was stopped in the ECO stage, because the legalization after the repair had moved thousands of cells among the decap cells and lost 1.4 ns (`runs/r14_release_1_2_first.rst`).
-Run r15 locked the unchanged cells in that legalization and stopped with 128 cells that found no room (`runs/r15_repair_lock.rst`).
-Run r16, `make signoff RUN=r16 NUM_CORES=6 SIGNOFF_RECORD=1` at commit 8133fbc on the build of r14, lets the new and resized cells take the place of the decap cells beside them.
-It reached the GDS with setup 30 ps short at the slow corner in the flow's own report, a core clock skew of 0.424 ns and 3,088 pF of decap, but sign-off had not run on it when this was written (`runs/r16_release_1_2_partial.rst`, picture `runs/layout_r16_routed.png`).
+Release 1.2 is signed off by run r18, `make -j2 signoff RUN=r18 NUM_CORES=6 SIGNOFF_RECORD=1` at commit f6436bd in a fresh clone with an empty build folder, and by its release run r19 (`runs/r18_release_1_2.rst`, `runs/r19_release.rst`).
+It gave `SIGNOFF PASS marialite_ts: 30 passed; not applicable: rebuilt, levels, faults, record` in both modes at the slow, typical and fast corners.
+It is rebuilt by `make signoff NUM_CORES=6` in a fresh clone of the release commit with an empty build folder; that also builds release 1.0's database from commit 588d76f for the frozen comparison (`make release-1.0`).
+
+What changed since release 1.1, and why:
+
+- A new layout of the same netlist, with the same ports, pins, pin order and outline, checked by sign-off's `[frozen]` table against release 1.0's routed database, so that the chip can place it where it placed 1.0. The RTL, the constraints and the requirements' figures are unchanged.
+- 101 clusters of spare cells (1,111 cells), so that a logic fix after tape-out needs the metal layers only (`flow/spares.tcl`, `make check-spares`, the hand-off list `marialite_ts_spares.csv`).
+- Decap cells placed before detailed routing, first beside the clock roots, the SRAMs and the output stages and then where the flow's static drop is highest, for a budget of ten times the switched capacitance of a core cycle (`flow/decap.tcl`, `make check-decap`).
+- A buffer ahead of each core clock leaf whose extracted arrival leads the latest flop by more than 0.42 ns, to bring the core clock's skew under about 0.45 ns.
+- The repair at global route keeps slew and capacitance 40% under their limits, and the ECO stage sizes drivers up for setup in place. A tenth of the nets over 400 um came out of detailed routing with nearly twice their estimated capacitance, and in 1.2 a crossbar path of two such nets on weak drivers was 0.777 ns short after routing, where 1.0 had met it by one buffer that its repair happened to add (`runs/r17_route_estimate.rst`).
+
+Runs r14 to r17 led there: r14 lost 1.4 ns in a free legalization among the decap cells (`runs/r14_release_1_2_first.rst`), r15 locked the unchanged cells and found no room for 128 (`runs/r15_repair_lock.rst`), r16 let new cells take the place of decap cells and ended 30 ps short in the flow's report (`runs/r16_release_1_2_partial.rst`), and r17 found the cause of the slow nets (`runs/r17_route_estimate.rst`).
 
 Release 1.1 is commit 584b80d.
 It adds to release 1.0 the queue depth at the slot lengths with no page to spare (run r11, `runs/r11_queue_depth.rst`).
@@ -34,35 +38,38 @@ The hand-off views and how the chip uses them are described in `doc/integration.
 
 ## Targets and results
 
-Every figure is from run r09 (release 1.0) unless another run is named. Run r12 rebuilt the same database and gave the same figures. Release 1.2 has no signed-off figures yet. No figure rests on an abstract or a typical-only model: the SRAM has Liberty views at every corner, and the timing, power and drop figures are sign-off's on the extracted layout.
+Each figure names its run. Release 1.2 (run r18) keeps release 1.0's RTL, and its bench, coverage and mutant figures equal those of r09 (release 1.0) and r12 (release 1.1); the layout figures are r18's. No figure rests on an abstract or a typical-only model: the SRAM has Liberty views at every corner, and the timing, power and drop figures are sign-off's on the extracted layout.
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
-| Lost words, workload at 256-cycle slots, lanes drifting 360 ppm apart | 0 | 0 | r09 |
+| Lost words, workload at 256-cycle slots, lanes drifting 360 ppm apart | 0 | 0 | r09, r18 |
 | Lost words, skew run at 7.04 lane words with the early lane at its fullest phase | 0 | 0, early buffer at most 11 of 14 words (probe build) | r09, probes in CI of eda2a31 |
 | Lost words at the model's worst case of each slot length from 156 to 162, lanes at exactly +-100 ppm | 0 | 0, input 0 needs all 32 of its pages at 157 to 161 (probe build) | r11 |
 | Lost words, skew run at 7.04 lane words, lanes at exactly +-100 ppm | 0 | 0, early buffer at most 11 of 14 words (probe build) | r11 |
 | Pages of one input, every spread map and slot length from 16 to 256, model with the deskew hold, burst and jitter | 32 | 32 at 156 to 162 cycles, at most 31 elsewhere | r11 |
-| Lane load in the workload | >= 99% | 99.79% | r09 |
+| Lane load in the workload | >= 99% | 99.79% | r09, r18 |
 | Slot latency, boundary to first word at the pins | 6 cycles | 5 cycles (probe build) | CI of eda2a31 |
-| Line and branch coverage | 90% | 100% and 100% | r09 |
-| Mutants caught | 85% of 30, 70% of 20 control | 96.7%, 95% | r09 |
-| Setup slack, worst over modes and corners | >= 0 | +0.217 ns (func, slow) | r09 |
-| Hold slack, worst over modes and corners | >= 0 | +0.097 ns (shift, fast) | r09 |
-| Core clock insertion and skew, slow / fast corner | 2.7 ns, 0.6 ns | 2.200 and 0.531 ns / 0.984 and 0.205 ns | r09 |
-| Lane clock insertion and skew, slow corner | 2.7 ns, 0.5 ns | at most 0.991 ns and 0.229 ns | r09 |
+| Line and branch coverage | 90% | 100% and 100% | r09, r18 |
+| Mutants caught | 85% of 30, 70% of 20 control | 96.7%, 95% | r09, r18 |
+| Setup slack, worst over modes and corners | >= 0 | +0.305 ns (func, slow; +0.217 in release 1.0) | r18 |
+| Hold slack, worst over modes and corners | >= 0 | +0.0995 ns (func and shift, fast; +0.097 in release 1.0) | r18 |
+| Core clock insertion and skew, slow / fast corner, project's clock report | 2.7 ns, 0.6 ns (about 0.45 ns aimed at in 1.2) | 2.283 and 0.430 ns / 1.031 and 0.179 ns (2.200 and 0.531 / 0.984 and 0.205 in release 1.0); sign-off's own skew figure 0.398 ns | r18 |
+| Lane clock insertion and skew, slow corner | 2.7 ns, 0.5 ns | at most 0.985 ns and 0.224 ns (0.991 and 0.229 in release 1.0) | r18 |
 | Gray bus delay and spread, slow / fast corner | 4.0 ns, 1.0 ns | at most 0.522 / 0.216 ns, spread at most 0.249 / 0.101 ns | r09 |
-| Starting utilization over the L | 52% | 51.9% (54.1% after placement) | r09 |
+| Starting utilization over the L | 52% | 51.9% (54.1% after placement, the same in release 1.2) | r09, r18 |
 | Standard cells, against the corrected plan of about 39,000 logic cells (the requirements' estimate is 31,000) | ceiling 62,000 | 38,789 logic cells at synthesis, 47,007 with buffers | r09 |
 | Scan chains | 12, each passes a shift | 12 pass (941 or 942 core flops, 564 per lane) | r09 |
 | Control outputs unknown after reset | none | none in 759 core cycles | r09 |
-| Static IR drop | 3% per rail | 0.087% | r09 |
-| DRC and LVS of the GDS | clean | clean | r09 |
-| Antennas, strict copy of the kit's deck | ratio up to 220 | no violation (11 minutes on the GDS) | r09 |
+| Static IR drop | 3% per rail | 0.251% on VDD, 0.07% on VSS (0.087% in release 1.0) | r18 |
+| Decap capacitance, typical corner | 3,156 pF (ten times 316 pF switched a cycle) | 3,097 pF in 93,298 cells | r18 |
+| Spare cells | every row point within 150 um of a full cluster | 101 clusters, 1,111 cells, 147.7 um | r18 |
+| Unchanged against release 1.0 (sign-off's frozen table) | ports, logic, pins, pin order, outline | 0 changes (101 spare flops excepted); 1,307 cells added (goal at most 2,000), 171 removed, 66 resized, 31,514 nets rerouted | r18 |
+| DRC and LVS of the GDS | clean | clean | r18 |
+| Antennas, strict copy of the kit's deck | ratio up to 220 | run by `make signoff` in r18, result in its record | r18 |
 | Outline | 2,080 x 2,370 um | 2,080 x 2,370 um, 4,929,600 um2 | r09 |
-| Sign-off | SIGNOFF PASS in both modes | SIGNOFF PASS | r09, r12 |
+| Sign-off | SIGNOFF PASS in both modes | SIGNOFF PASS | r18, r19 (release run); r09, r12 for 1.0 and 1.1 |
 
-The records of the runs are `runs/r09_clean_signoff.rst` and `runs/r12_release_1_1.rst`, with the run table in `runs/runs.rst` and sign-off's figures in `runs/signoff.csv`.
+The records of the runs are `runs/r18_release_1_2.rst` (with the table of 1.0 against 1.2), `runs/r09_clean_signoff.rst` and `runs/r12_release_1_1.rst`, with the run table in `runs/runs.rst` and sign-off's figures in `runs/signoff.csv`.
 
 ## Outline
 
@@ -85,14 +92,15 @@ Coverage (90% of lines and branches) runs in CI with the bench and the mutants.
 
 ## What is closed and what is open
 
-Closed: the specification, the interface, the integration notes and the review table (`doc/`), the reference model (`model/`), the RTL (`rtl/`, frozen), the top-level testbench (`tb/`) with its skew run, mutants and coverage, and the probe build for figures that the pins do not show, the constraints of both modes (`constraints/`), the flow from synthesis to GDS (`flow/`) with its own clock and reset trees, spare clusters, decap, a diode at every input and an ECO stage on the routed database, the hand-off views of both modes (`make views`) with the spare list and their read-back checks, and the own checks.
+Closed: the specification, the interface, the integration notes and the review table (`doc/`), the reference model (`model/`), the RTL (`rtl/`, frozen), the top-level testbench (`tb/`) with its skew run, mutants and coverage, and the probe build for figures that the pins do not show, the constraints of both modes (`constraints/`), the flow from synthesis to GDS (`flow/`) with its own clock and reset trees, spare clusters, decap, a diode at every input, a slew and capacitance margin at global route and an ECO stage on the routed database that sizes for the limits and for setup, the hand-off views of both modes (`make views`) with the spare list and their read-back checks, and the own checks.
 The probe build also measures the slot latency in the backpressure, core_reset and pages runs, with its scope stated in the specification, and the model check has a case that fails on a hold offset of the cycle replay.
 `signoff/pending` is empty.
 
 Open, and weaknesses noted:
 
-- Release 1.2 is not signed off. Its last build, r16, misses setup by 30 ps in the flow's report after the crossbar nets came out slower from detailed routing than in 1.0, for a reason not found yet. It has no build of one commit from an empty folder, no sign-off run, no frozen figures on its final database and no release run. A trial of the frozen check on r14's global-routed database passed ports, pins, pin order and outline and listed only the 101 spare flops under logic, which the configuration excepts.
-- The core clock's skew at the slow corner is 0.531 ns in release 1.0. Release 1.2 pads the early leaves after routing from the extracted arrivals, which on release 1.0's database picks exactly the three east-strip leaves that set that skew, and r16's GDS shows 0.424 ns by the clock report on the flow's SPEF, not yet by sign-off.
+- The core clock's skew of 0.430 ns at the slow corner (project's clock report, 0.398 ns by sign-off's figure) is now set by the SRAM clock pins, the earliest sinks (`u_banks3.u_sram_high.u_macro/B_CLK` at 1.853 ns), against the latest queue flops at 2.283 ns. The padding after routing picked one east-strip leaf in r18.
+- The static drop on VDD rose from 0.087% in release 1.0 to 0.251% (3.01 mV), worst at (1,810, 1,550) um beside the SRAM column's east side. The limit is 3%; the cause of the rise was not analysed.
+- The frozen table excepts only the 101 spare flops, the one change that it prints. Decap cells and the other spare cells are not printed as logic changes, and the check has an item that counts except names matching no change (0 in r18), so they are not listed.
 - The spare clusters reach every row point within 147.7 um on 5 um samples (`make check-spares`), 2.3 um inside the 150 um of the plan. Points inside the SRAMs and in the blocked strips between bank pairs lie up to 310 um from a cluster, since no cell can stand there.
 - Dynamic IR drop is not analysed. The flow's own static analysis, which ranks the rows for decap, puts its sources on the straps at the tool's default pitch and uses a default activity, so it reads about 11% of drop on VDD. It is used only to rank the rows, and sign-off's figure (every TopMetal1 stripe a source) is the one reported.
 - The slot latency limit of six cycles is read as applying to an output that `tx<n>_ready` does not hold. After a hold, an output stays behind by the words it held while its queues keep data, and each first word then comes at 7 cycles instead of 5 (44 slots in the pages run). The probe leaves these slots out and counts them.
