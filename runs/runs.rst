@@ -165,6 +165,26 @@ Runs
      - 0 (router)
      -
      -
+   * - r18
+     - f6436bd (runs/signoff.csv renewed by --record)
+     - routed, GDS, full sign-off (PASS)
+     - +0.305
+     - 0.000
+     - +0.100
+     - 0
+     - 0
+     - 54,521
+     - 2,295,022 (cells and SRAMs)
+   * - r19
+     - 208470b (on r18's build)
+     - release run, signoff run --release (PASS)
+     - +0.305
+     - 0.000
+     - +0.100
+     - 0
+     - 0
+     - 54,521
+     - 2,295,022 (cells and SRAMs)
 
 Setup figures are at the slow corner in mode ``func`` with 5% derate and the setup uncertainty, with ideal clocks up to placement and from sign-off's own extraction for routed runs.
 Hold figures are the worst over modes and corners.

@@ -8,9 +8,10 @@ The block is one flat level, `marialite_ts`, with an L-shaped outline that fits 
 
 The picture is the final GDS of run r18 (release 1.2), with the eight SRAMs in one column and the PHY's notch at the lower left; decap cells are marked green and the spare clusters red.
 
-Release 1.2 is signed off by run r18, `make -j2 signoff RUN=r18 NUM_CORES=6 SIGNOFF_RECORD=1` at commit f6436bd in a fresh clone with an empty build folder, and by its release run r19 (`runs/r18_release_1_2.rst`, `runs/r19_release.rst`).
-It gave `SIGNOFF PASS marialite_ts: 30 passed; not applicable: rebuilt, levels, faults, record` in both modes at the slow, typical and fast corners.
-It is rebuilt by `make signoff NUM_CORES=6` in a fresh clone of the release commit with an empty build folder; that also builds release 1.0's database from commit 588d76f for the frozen comparison (`make release-1.0`).
+Release 1.2 is commit 208470b, which adds documents to commit f6436bd, the one that its build ran.
+It is signed off by run r18, `make -j2 signoff RUN=r18 NUM_CORES=6 SIGNOFF_RECORD=1` at commit f6436bd in a fresh clone with an empty build folder, which gave `SIGNOFF PASS marialite_ts: 30 passed; not applicable: rebuilt, levels, faults, record` in both modes at the slow, typical and fast corners (`runs/r18_release_1_2.rst`, with the table of 1.0 against 1.2).
+Its release run r19, `signoff run signoff/marialite_ts.toml --release` at commit 208470b on r18's build, gave `SIGNOFF PASS marialite_ts: 31 passed; not applicable: rebuilt, levels, faults` (`runs/r19_release.rst`).
+It is rebuilt by `make signoff NUM_CORES=6` in a fresh clone of commit 208470b with an empty build folder; that also builds release 1.0's database from commit 588d76f for the frozen comparison (`make release-1.0`), and `make -j2 signoff` runs the two side by side.
 
 What changed since release 1.1, and why:
 
@@ -65,7 +66,7 @@ Each figure names its run. Release 1.2 (run r18) keeps release 1.0's RTL, and it
 | Spare cells | every row point within 150 um of a full cluster | 101 clusters, 1,111 cells, 147.7 um | r18 |
 | Unchanged against release 1.0 (sign-off's frozen table) | ports, logic, pins, pin order, outline | 0 changes (101 spare flops excepted); 1,307 cells added (goal at most 2,000), 171 removed, 66 resized, 31,514 nets rerouted | r18 |
 | DRC and LVS of the GDS | clean | clean | r18 |
-| Antennas, strict copy of the kit's deck | ratio up to 220 | run by `make signoff` in r18, result in its record | r18 |
+| Antennas, strict copy of the kit's deck | ratio up to 220 | no violation (40 minutes on the GDS, beside other runs) | r18 |
 | Outline | 2,080 x 2,370 um | 2,080 x 2,370 um, 4,929,600 um2 | r09 |
 | Sign-off | SIGNOFF PASS in both modes | SIGNOFF PASS | r18, r19 (release run); r09, r12 for 1.0 and 1.1 |
 
