@@ -70,6 +70,7 @@ module marialite_ts #(
   logic [3:0]   head_start;
   logic [3:0]   head_end;
   logic [3:0]   head_err;
+  logic [3:0]   head_loss;
   logic [3:0]   head_pop;
   logic [3:0]   lane_reset;
   logic [3:0]   event_overflow;
@@ -80,6 +81,7 @@ module marialite_ts #(
   logic [3:0]   wr_first;
   logic [3:0]   wr_last;
   logic [3:0]   wr_err;
+  logic [3:0]   wr_loss;
   logic [7:0]   wr_dest;
   logic [3:0]   wr_abort;
   logic [3:0]   event_fragment;
@@ -163,6 +165,7 @@ module marialite_ts #(
     .head_start     (head_start[0]),
     .head_end       (head_end[0]),
     .head_err       (head_err[0]),
+    .head_loss      (head_loss[0]),
     .head_pop       (head_pop[0]),
     .lane_reset     (lane_reset[0]),
     .overflow_event (event_overflow[0])
@@ -182,6 +185,7 @@ module marialite_ts #(
     .head_start     (head_start[1]),
     .head_end       (head_end[1]),
     .head_err       (head_err[1]),
+    .head_loss      (head_loss[1]),
     .head_pop       (head_pop[1]),
     .lane_reset     (lane_reset[1]),
     .overflow_event (event_overflow[1])
@@ -201,6 +205,7 @@ module marialite_ts #(
     .head_start     (head_start[2]),
     .head_end       (head_end[2]),
     .head_err       (head_err[2]),
+    .head_loss      (head_loss[2]),
     .head_pop       (head_pop[2]),
     .lane_reset     (lane_reset[2]),
     .overflow_event (event_overflow[2])
@@ -220,6 +225,7 @@ module marialite_ts #(
     .head_start     (head_start[3]),
     .head_end       (head_end[3]),
     .head_err       (head_err[3]),
+    .head_loss      (head_loss[3]),
     .head_pop       (head_pop[3]),
     .lane_reset     (lane_reset[3]),
     .overflow_event (event_overflow[3])
@@ -235,6 +241,7 @@ module marialite_ts #(
     .head_start           (head_start),
     .head_end             (head_end),
     .head_err             (head_err),
+    .head_loss            (head_loss),
     .head_pop             (head_pop),
     .lane_reset           (lane_reset),
     .lane_enable          (lane_enable),
@@ -244,6 +251,7 @@ module marialite_ts #(
     .wr_first             (wr_first),
     .wr_last              (wr_last),
     .wr_err               (wr_err),
+    .wr_loss              (wr_loss),
     .wr_dest              (wr_dest),
     .wr_abort             (wr_abort),
     .event_fragment       (event_fragment),
@@ -259,6 +267,8 @@ module marialite_ts #(
     .in_first           (wr_first[0]),
     .in_last            (wr_last[0]),
     .in_err             (wr_err[0]),
+    .in_loss            (wr_loss[0]),
+    .in_written         (write_enable[0]),
     .scan_en            (scan_en),
     .in_data            (wr_data[0 +: 32]),
     .bad                (crc_bad[0]),
@@ -273,6 +283,8 @@ module marialite_ts #(
     .in_first           (wr_first[1]),
     .in_last            (wr_last[1]),
     .in_err             (wr_err[1]),
+    .in_loss            (wr_loss[1]),
+    .in_written         (write_enable[1]),
     .scan_en            (scan_en),
     .in_data            (wr_data[32 +: 32]),
     .bad                (crc_bad[1]),
@@ -287,6 +299,8 @@ module marialite_ts #(
     .in_first           (wr_first[2]),
     .in_last            (wr_last[2]),
     .in_err             (wr_err[2]),
+    .in_loss            (wr_loss[2]),
+    .in_written         (write_enable[2]),
     .scan_en            (scan_en),
     .in_data            (wr_data[64 +: 32]),
     .bad                (crc_bad[2]),
@@ -301,6 +315,8 @@ module marialite_ts #(
     .in_first           (wr_first[3]),
     .in_last            (wr_last[3]),
     .in_err             (wr_err[3]),
+    .in_loss            (wr_loss[3]),
+    .in_written         (write_enable[3]),
     .scan_en            (scan_en),
     .in_data            (wr_data[96 +: 32]),
     .bad                (crc_bad[3]),

@@ -6,6 +6,8 @@ module ts_crc_check (
   input  logic        in_last,
   input  logic        scan_en,
   input  logic        in_err,
+  input  logic        in_loss,
+  input  logic        in_written,
   input  logic [31:0] in_data,
   output logic        bad,
   output logic        event_crc_error,
@@ -47,25 +49,27 @@ module ts_crc_check (
       error_seen_q <= 1'b0;
     end else begin
       sum_q <= crc_word(sum_base, in_data);
-      error_seen_q <= in_err | (error_seen_q & ~in_first);
+      error_seen_q <= in_err | in_loss | (error_seen_q & ~in_first);
     end
   end
 
   // end word check
+  // Only words that the queue writes are counted, since the queue may cut a
+  // fragment that the deskew still streams.
   logic mismatch;
   logic event_crc_error_q;
   logic event_decode_error_q;
 
   assign mismatch = in_data != ~sum_q;
-  assign bad = mismatch | error_seen_q | in_err;
+  assign bad = mismatch | error_seen_q | in_err | in_loss;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       event_crc_error_q <= 1'b0;
       event_decode_error_q <= 1'b0;
     end else begin
-      event_crc_error_q <= in_valid & in_last & mismatch;
-      event_decode_error_q <= in_valid & in_err;
+      event_crc_error_q <= in_written & in_last & mismatch;
+      event_decode_error_q <= in_written & in_err;
     end
   end
 

@@ -9,6 +9,7 @@ module ts_deskew #(
   input  logic [3:0]    head_start,
   input  logic [3:0]    head_end,
   input  logic [3:0]    head_err,
+  input  logic [3:0]    head_loss,
   output logic [3:0]    head_pop,
   input  logic [3:0]    lane_reset,
   input  logic [3:0]    lane_enable,
@@ -18,6 +19,7 @@ module ts_deskew #(
   output logic [3:0]    wr_first,
   output logic [3:0]    wr_last,
   output logic [3:0]    wr_err,
+  output logic [3:0]    wr_loss,
   output logic [7:0]    wr_dest,
   output logic [3:0]    wr_abort,
   output logic [3:0]    event_fragment,
@@ -68,6 +70,7 @@ module ts_deskew #(
   logic [3:0] rejoin_q;
   logic [3:0] ready_q;
   logic [3:0] newer_q;
+  logic [3:0] at_last_q;
   logic [3:0] active;
   logic [3:0] disabled;
   logic [3:0] marker;
@@ -90,11 +93,13 @@ module ts_deskew #(
   logic [PAIRS-1:0] pair_second_older_q;
   logic [1:0]      lookup_q [4];
   logic [3:0]      newer;
+  logic [3:0]      at_last;
   logic [1:0]      lookup [4];
   logic [2:0]      pair_order [PAIRS];
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane_compare
     assign newer[lane] = ~released_any_q | is_newer(last_q, number[lane]);
+    assign at_last[lane] = released_any_q & (number[lane] == last_q);
     assign lookup[lane] = map[2*number[lane][3:0] +: 2];
   end
 
@@ -105,12 +110,14 @@ module ts_deskew #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       newer_q <= '0;
+      at_last_q <= '0;
       pair_same_q <= '0;
       pair_first_older_q <= '0;
       pair_second_older_q <= '0;
       lookup_q <= '{default: '0};
     end else begin
       newer_q <= newer;
+      at_last_q <= at_last;
       for (int pair = 0; pair < PAIRS; pair++) begin
         pair_same_q[pair] <= pair_order[pair][2];
         pair_first_older_q[pair] <= pair_order[pair][1];
@@ -138,32 +145,6 @@ module ts_deskew #(
     end
   end
 
-  // majority vote
-  // Markers that are not newer than the last release take no part in the
-  // vote. They are consumed and discarded with the others.
-  logic [3:0] voter;
-  logic [2:0] votes [4];
-  logic [3:0] win;
-
-  assign voter = ready_q & newer_q;
-
-  always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      votes[lane] = 3'd0;
-      for (int other = 0; other < 4; other++) begin
-        votes[lane] = votes[lane] + {2'b0, voter[other] & same[lane][other]};
-      end
-    end
-    for (int lane = 0; lane < 4; lane++) begin
-      win[lane] = voter[lane];
-      for (int other = 0; other < 4; other++) begin
-        if (other != lane) begin
-          win[lane] = win[lane] & (~voter[other] | same[lane][other] | (votes[lane] > votes[other]) | ((votes[lane] == votes[other]) & older[lane][other]));
-        end
-      end
-    end
-  end
-
   // round control
   logic [3:0]             joined;
   logic [3:0]             stale;
@@ -173,12 +154,51 @@ module ts_deskew #(
   logic [TIMER_WIDTH-1:0] timer_q;
   logic                   decide;
 
-  // after a reset or a disable, markers of released timeframes are dropped at once
+  // after a reset or a disable, a first marker of a released timeframe is dropped at once
   assign joined = ready_q & active & head_valid & (~rejoin_q | newer_q);
   assign stale = ready_q & active & head_valid & rejoin_q & ~newer_q;
   assign all_held = &(joined | ~active);
   assign any_held = |joined;
   assign decide = any_held & (all_held | (round_q & (timer_q == TIMER_WIDTH'(TIMEOUT))));
+
+  // agreement of every taking-part lane
+  logic agree;
+
+  always_comb begin
+    agree = all_held;
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      agree = agree & (~joined[FIRST[pair]] | ~joined[SECOND[pair]] | pair_same_q[pair]);
+    end
+  end
+
+  // majority vote
+  // A marker that is not newer than the last release votes only when every
+  // taking-part lane holds the same number, so a restarted numbering is still
+  // released while a late lane's marker is not.
+  logic [3:0] voter;
+  logic [2:0] votes [4];
+  logic [3:0] win;
+  logic [3:0] backed;
+
+  assign voter = ready_q & (newer_q | ({4{agree}} & ~at_last_q));
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      votes[lane] = 3'd0;
+      for (int other = 0; other < 4; other++) begin
+        votes[lane] = votes[lane] + {2'b0, voter[other] & same[lane][other]};
+      end
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      backed[lane] = votes[lane] > 3'd1;
+      win[lane] = voter[lane];
+      for (int other = 0; other < 4; other++) begin
+        if (other != lane) begin
+          win[lane] = win[lane] & (~voter[other] | same[lane][other] | (votes[lane] > votes[other]) | ((votes[lane] == votes[other]) & older[lane][other]));
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -215,13 +235,20 @@ module ts_deskew #(
     end else begin
       ready_q <= candidate & ~stale & ~{4{decide}};
       open_q <= release_lane | (open_q & ~abort & ~(stream & head_end));
-      rejoin_q <= ~active | (rejoin_q & ~(ready_q & head_valid & newer_q));
+      rejoin_q <= ~active | (rejoin_q & ~(ready_q & head_valid));
     end
   end
 
   // last released number
+  // A lone lane's release does not move it while other lanes take part, so
+  // one corrupted marker cannot hold back later timeframes.
   logic [31:0] release_number;
+  logic        confirm;
+  logic        forget;
   logic        last_clk;
+
+  assign confirm = |(release_lane & (backed | {4{agree}}));
+  assign forget = ~|active;
 
   always_comb begin
     release_number = '0;
@@ -232,7 +259,7 @@ module ts_deskew #(
 
   ts_clock_gate u_last_gate (
     .clk         (clk),
-    .enable      (|release_lane),
+    .enable      (confirm | forget),
     .test_enable (scan_en),
     .gated_clk   (last_clk)
   );
@@ -240,6 +267,8 @@ module ts_deskew #(
   always_ff @(posedge last_clk or negedge rst_n) begin
     if (!rst_n) begin
       last_q <= '0;
+      released_any_q <= 1'b0;
+    end else if (forget) begin
       released_any_q <= 1'b0;
     end else begin
       last_q <= release_number;
@@ -253,6 +282,7 @@ module ts_deskew #(
   logic [3:0]   wr_first_q;
   logic [3:0]   wr_last_q;
   logic [3:0]   wr_err_q;
+  logic [3:0]   wr_loss_q;
   logic [1:0]   wr_dest_q [4];
   logic [3:0]   wr_abort_q;
   logic [3:0]   event_fragment_q;
@@ -262,6 +292,7 @@ module ts_deskew #(
   always_ff @(posedge clk) begin
     wr_data_q <= head_data;
     wr_err_q <= head_err;
+    wr_loss_q <= head_loss;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -295,6 +326,7 @@ module ts_deskew #(
   assign wr_first = wr_first_q;
   assign wr_last = wr_last_q;
   assign wr_err = wr_err_q;
+  assign wr_loss = wr_loss_q;
   assign wr_dest = {wr_dest_q[3], wr_dest_q[2], wr_dest_q[1], wr_dest_q[0]};
   assign wr_abort = wr_abort_q;
   assign event_fragment = event_fragment_q;

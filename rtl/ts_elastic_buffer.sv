@@ -12,6 +12,7 @@ module ts_elastic_buffer #(
   input  logic        flush,
   output logic        head_valid,
   output logic [34:0] head_word,
+  output logic        head_loss,
   input  logic        head_pop,
   output logic        loss_event
 );
@@ -197,6 +198,7 @@ module ts_elastic_buffer #(
   // head register
   logic [35:0] read_word;
   logic [34:0] head_word_q;
+  logic        head_loss_q;
   logic        loss_event_q;
   logic        head_clk;
 
@@ -210,7 +212,8 @@ module ts_elastic_buffer #(
   );
 
   always_ff @(posedge head_clk) begin
-    head_word_q <= {read_word[34] | read_word[35], read_word[33:0]};
+    head_word_q <= read_word[34:0];
+    head_loss_q <= read_word[35];
   end
 
   always_ff @(posedge read_clk or negedge read_rst_n) begin
@@ -225,6 +228,7 @@ module ts_elastic_buffer #(
 
   assign head_valid = head_valid_q;
   assign head_word = head_word_q;
+  assign head_loss = head_loss_q;
   assign loss_event = loss_event_q;
 
 endmodule

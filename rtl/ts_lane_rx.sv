@@ -14,6 +14,7 @@ module ts_lane_rx #(
   output logic        head_start,
   output logic        head_end,
   output logic        head_err,
+  output logic        head_loss,
   input  logic        head_pop,
   output logic        lane_reset,
   output logic        overflow_event
@@ -82,6 +83,7 @@ module ts_lane_rx #(
     .flush        (lane_reset),
     .head_valid   (head_valid),
     .head_word    (head_word),
+    .head_loss    (head_loss),
     .head_pop     (head_pop),
     .loss_event   (overflow_event)
   );
