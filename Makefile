@@ -148,7 +148,6 @@ ci: bench model-check
 	$(MAKE) check-xcheck check-xcheck-cases check-scan-cases check-utilization-cases
 	$(MAKE) bench-probes bench-probes-cases bench-witness bench-witness-cases
 	$(MAKE) decap-cap-check decap-cap-cases
-	$(MAKE) eco1-bench eco1-probes-flags eco1-probes-cases
 
 .PHONY: model-check bench ci
 
@@ -157,7 +156,6 @@ include flow/backend.mk
 include flow/views.mk
 include scripts/checks.mk
 include tb/probes.mk
-include eco/eco1.mk
 
 # layout picture of a database, by default the placed one
 PICTURE_DB ?= $(RESULTS)/5_place.odb

@@ -111,7 +111,7 @@ backend: gds layout-image
 signoff-full: $(RESULTS)/final.gds $(RELEASE_1_0_ODB)
 	signoff run signoff/marialite_ts.toml --out build/signoff/full -j $(NUM_CORES)
 
-# Release 1.2 (make signoff-1.2), one command from a clean checkout: the flow to GDS, release 1.0's
+# make signoff, one command from a clean checkout: the flow to GDS, release 1.0's
 # database for the frozen comparison (make -j2 builds both side by side),
 # the hand-off views, sign-off, the own checks on the final database with
 # their bad cases, the strict antenna deck, and a row of the run table. Every step runs, and the
@@ -120,7 +120,7 @@ RUN ?= run-$(shell git rev-parse --short HEAD)
 SIGNOFF_OUT := build/signoff/full
 # The clock and Gray reports read sign-off's extraction of the same database.
 SIGNOFF_CHECKS := CHECK_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef CHECK_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
-signoff-1.2: gds layout-image views $(RELEASE_1_0_ODB)
+signoff: gds layout-image views $(RELEASE_1_0_ODB)
 	@status=0; \
 	signoff run signoff/marialite_ts.toml --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(if $(SIGNOFF_RECORD),--record) \
 	  2>&1 | tee build/signoff_full.log || status=1; \
@@ -134,7 +134,7 @@ signoff-1.2: gds layout-image views $(RELEASE_1_0_ODB)
 	tail -1 build/signoff_full.log; \
 	exit $$status
 
-.PHONY: signoff-1.2
+.PHONY: signoff
 
 # strict antenna deck
 # The kit's deck counts a diode that only a higher metal joins, so it

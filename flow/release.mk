@@ -2,7 +2,9 @@
 # The frozen comparison starts from it. It is built from its own commit in
 # a folder of its own, at the thread count that built the release, so that
 # it repeats exactly. It runs serially inside, since the synthesis steps
-# of the stock flow have no order between them.
+# of the stock flow have no order between them. The environment and
+# command line of this make are not passed on, since the exported
+# VERILOG_FILES would point the build at this checkout's RTL.
 RELEASE_1_0_COMMIT := 588d76f5744024aa89732237845bc9122ffdeb9b
 RELEASE_1_0 := build/release_1_0
 RELEASE_1_0_CORES := 6
@@ -15,8 +17,9 @@ $(RELEASE_1_0_ODB):
 	rm -rf $(RELEASE_1_0)/src
 	mkdir -p $(RELEASE_1_0)/src
 	git archive $(RELEASE_1_0_COMMIT) | tar -x -C $(RELEASE_1_0)/src
-	$(MAKE) -j1 --no-print-directory -C $(RELEASE_1_0)/src finish NUM_CORES=$(RELEASE_1_0_CORES) \
-	  > $(RELEASE_1_0)/build.log 2>&1 || { tail -30 $(RELEASE_1_0)/build.log; exit 1; }
+	cd $(RELEASE_1_0)/src && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u VERILOG_FILES -u RESULTS -u REPORTS \
+	  make -j1 --no-print-directory finish NUM_CORES=$(RELEASE_1_0_CORES) \
+	  > ../build.log 2>&1 || { tail -30 ../build.log; exit 1; }
 	@echo "release 1.0 database: $@"
 
 # routed database of release 1.2, the start of the metal-only changes

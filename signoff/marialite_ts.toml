@@ -56,21 +56,18 @@ from = ["core_rst_n", "rx*_rst_n", "u_core_reset.stage2_q"]
 modes = ["func"]
 reason = "resets asserted asynchronously and released through a synchronizer in each domain"
 
-# Release 1.2 is a new layout of release 1.0's netlist, which make builds
-# from commit 588d76f (make release-1.0).
-# The spare flops are the only registers added. Their clock, reset and
-# inputs are tied low, so they hold no state and feed nothing. The other
-# spares, the spare ties and the decap cells have no load and no register,
-# so the logic comparison does not list them.
+# The chip places the block where it placed release 1.0, whose routed
+# database make builds from commit 588d76f (make release-1.0). The ports,
+# pins, pin order and outline are held to it. The logic is not, since the
+# deskew and counter mends change registers of the core; equiv and rtl
+# prove the netlist against this RTL.
 [frozen]
 start = "build/release_1_0/src/build/flow/results/final.odb"
-keep = ["ports", "logic", "pins", "pin_order", "outline"]
-except = ["spare_c*_flop_0"]
-reason = "spare flops of the spare clusters, held in reset with their clock and inputs tied low and their outputs open"
+keep = ["ports", "pins", "pin_order", "outline"]
 
-# Cells added against release 1.0: the spare clusters (1,111 cells), and
-# the buffers of the new clock tree and timing repair, which replace
-# those of 1.0 and are counted as added.
+# Cells added against release 1.0: the spare clusters (1,111 cells), the
+# logic of the mends, and the buffers of the new clock tree and timing
+# repair, which replace those of 1.0 and are counted as added.
 [[goal]]
 figure = "cells_added"
 max = 2000
