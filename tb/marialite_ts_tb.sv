@@ -34,9 +34,14 @@ module marialite_ts_tb;
   localparam real EXACT_FAST_NS = 12.49875;
   localparam real EXACT_SLOW_NS = 12.50125;
   localparam real WORKLOAD_PERIOD_NS = 9620.0;
+  // timeframes of at most 64 words
+  localparam real SHORT_PERIOD_NS = 1500.0;
   // core cycles from a lane word at the pins to its bank write, 7 to 8 without skew, with margin
   localparam int WRITE_DELAY_MIN = 4;
   localparam int WRITE_DELAY_MAX = 16;
+  // seed 3 puts marker 2CDA_54AC at word 208 of the burst, far ahead of the timeframes after it
+  localparam bit [31:0] NOISE_SEED = 32'h0000_0003;
+  localparam int NOISE_WORDS = 300;
 
   // ports
   logic core_clk = 1'b0;
@@ -137,6 +142,12 @@ module marialite_ts_tb;
   bit lane_measure [4];
   longint lane_edges [4];
   longint lane_busy [4];
+
+  // random words and flags of a failing receive PHY, from a seed of their own
+  int noise_words [4] = '{0, 0, 0, 0};
+  bit noise_source [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  bit noise_plain [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  bit [31:0] noise_state = NOISE_SEED;
 
   int ready_mode = 0;
   int ready_percent = 100;
@@ -371,6 +382,20 @@ module marialite_ts_tb;
     rx_flags[lane] = {value[0], 3'b000};
   endfunction
 
+  function automatic bit [31:0] noise_next();
+    noise_state = noise_state ^ (noise_state << 13);
+    noise_state = noise_state ^ (noise_state >> 17);
+    noise_state = noise_state ^ (noise_state << 5);
+    return noise_state;
+  endfunction
+
+  function automatic void drive_noise(int lane);
+    bit [31:0] value;
+    value = noise_next();
+    rx_data[lane] = noise_next();
+    rx_flags[lane] = noise_plain[lane] ? 4'b0000 : value[3:0];
+  endfunction
+
   function automatic void start_fragment(int lane, fragment f);
     if (f.dest == -2)
       f.dest = map_dest(f.number);
@@ -429,6 +454,12 @@ module marialite_ts_tb;
         continue;
       end
       fresh = 1'b0;
+      if (f == null && noise_words[lane] > 0) begin
+        #2.0;
+        drive_noise(lane);
+        noise_words[lane]--;
+        continue;
+      end
       if (f == null && lane_plan[lane].size() > 0 && lane_plan[lane][0].start_ns <= $realtime) begin
         f = lane_plan[lane].pop_front();
         index = 0;
@@ -597,7 +628,7 @@ module marialite_ts_tb;
           fail($sformatf("output %0d: fragment %08h of input %0d ended with %0d of %0d words, error %0d, expected whole and clean",
                          o, f.number, f.lane, f.received, size, f.error_seen));
       EXPECT_BAD, EXPECT_NOEND:
-        if (f.received != size || !f.error_seen)
+        if (f.received + f.lost != size || !f.error_seen)
           fail($sformatf("output %0d: fragment %08h of input %0d ended with %0d of %0d words, error %0d, expected whole with error",
                          o, f.number, f.lane, f.received, size, f.error_seen));
       EXPECT_LONG:
@@ -638,6 +669,20 @@ module marialite_ts_tb;
     return result;
   endfunction
 
+  // The word after a loss into a full elastic buffer is the next one stored,
+  // so the fragment carries on at a later sent word, with a CRC mismatch.
+  function automatic int step_over_loss(fragment f, bit [31:0] word, int index);
+    for (int next = index + 1; next < f.driven; next++)
+      if (f.data[next] == word) begin
+        f.lost += next - index;
+        f.loss_runs++;
+        f.crc_bad = 1'b1;
+        f.kind = EXPECT_BAD;
+        return next;
+      end
+    return index;
+  endfunction
+
   function automatic void process_frame(int o);
     int total;
     int count;
@@ -675,6 +720,8 @@ module marialite_ts_tb;
       fail($sformatf("output %0d: descriptor %08h has bits 27:26 set", o, descriptor));
     if (error && !last)
       fail($sformatf("output %0d: descriptor %08h has error without last piece", o, descriptor));
+    if (noise_source[source])
+      return;
 
     if (offset == 0 && count > 0) begin
       if (open_frag[source][o] != null)
@@ -707,12 +754,14 @@ module marialite_ts_tb;
 
     for (int k = 0; k < count; k++) begin
       int index;
-      index = f.received + k;
+      index = f.received + f.lost + k;
       if (index >= f.driven || index >= f.queued_limit()) begin
         fail($sformatf("output %0d: fragment %08h of input %0d has word %0d, which was never sent or kept",
                        o, f.number, source, index));
         break;
       end
+      if (f.loss_allowed && assembly[o][k] != f.data[index])
+        index = step_over_loss(f, assembly[o][k], index);
       case (word_storage(f.drive_cycle[index], interval))
         WORD_STORED:
           if (assembly[o][k] != f.data[index]) begin
@@ -961,9 +1010,10 @@ module marialite_ts_tb;
     case (f.kind)
       EXPECT_CLEAN, EXPECT_BAD: begin
         add_expect(lane, FRAGMENTS, 1, 1);
-        add_expect(lane, WORDS, size, size);
+        add_expect(lane, WORDS, size - f.lost, size - f.lost);
         add_expect(lane, CRC_ERRORS, f.crc_bad, f.crc_bad);
         add_expect(lane, DECODE_ERRORS, f.error_words, f.error_words);
+        add_expect(lane, OVERFLOWS, f.loss_runs, f.loss_runs);
       end
       EXPECT_LONG: begin
         add_expect(lane, FRAGMENTS, 1, 1);
@@ -1683,6 +1733,77 @@ module marialite_ts_tb;
     end
     drain("deskew");
     check_counters("deskew");
+    deskew_wrong_number(number);
+    deskew_failing_lane(number + 6);
+    deskew_restart();
+  endtask
+
+  // lone marker with bit 30 of its number flipped
+  task automatic deskew_wrong_number(bit [31:0] number);
+    real start;
+    clear_counters();
+    start = $realtime + 1000.0;
+    for (int n = 0; n < 6; n++)
+      for (int lane = 0; lane < 4; lane++)
+        if (n != 1)
+          void'(plan(lane, number + n, random_range(16, 64), start + n * SHORT_PERIOD_NS, random_range(0, 4)));
+        else if (lane == 0)
+          void'(plan(lane, (number + n) ^ 32'h4000_0000, random_range(16, 64), start + n * SHORT_PERIOD_NS, 0));
+    drain("wrong marker number");
+    check_counters("wrong marker number");
+  endtask
+
+  // noise on lane 3, then lanes 0 to 2 alone
+  task automatic deskew_failing_lane(bit [31:0] number);
+    real start;
+    clear_counters();
+    noise_source[3] = 1'b1;
+    noise_words[3] = NOISE_WORDS;
+    wait (noise_words[3] == 0);
+
+    // a loss into the full buffer is flagged on the next stored word, so one
+    // plain word after the backlog has drained keeps it out of later traffic
+    wait_cycles(300);
+    noise_plain[3] = 1'b1;
+    noise_words[3] = 1;
+    wait (noise_words[3] == 0);
+    noise_plain[3] = 1'b0;
+    wait_cycles(20);
+    reg_write_task(ADDRESS_LANE_ENABLE, 32'h7);
+    drain("noise on lane 3");
+    noise_source[3] = 1'b0;
+
+    clear_counters();
+    start = $realtime + 1000.0;
+    for (int n = 0; n < 3; n++)
+      for (int lane = 0; lane < 3; lane++)
+        void'(plan(lane, number + n, random_range(16, 64), start + n * SHORT_PERIOD_NS, random_range(0, 4)));
+    drain("after noise on lane 3");
+    check_counters("after noise on lane 3");
+  endtask
+
+  // numbers restarted at 0, then every lane disabled and enabled again
+  task automatic deskew_restart();
+    real start;
+    bit [31:0] number;
+    clear_counters();
+    reg_write_task(ADDRESS_LANE_ENABLE, 32'hF);
+    start = $realtime + 1000.0;
+    for (int n = 0; n < 10; n++) begin
+      number = n < 4 ? 32'h4000_0000 + n : n - 4;
+      for (int lane = 0; lane < 4; lane++)
+        void'(plan(lane, number, random_range(16, 64), start + n * SHORT_PERIOD_NS, random_range(0, 4)));
+    end
+
+    wait_lanes_idle();
+    wait_cycles(WRITE_DELAY_MAX);
+    reg_write_task(ADDRESS_LANE_ENABLE, 32'h0);
+    reg_write_task(ADDRESS_LANE_ENABLE, 32'hF);
+    start = $realtime + 1000.0;
+    for (int lane = 0; lane < 4; lane++)
+      void'(plan(lane, 6, random_range(16, 64), start, random_range(0, 4)));
+    drain("restarted numbers");
+    check_counters("restarted numbers");
   endtask
 
   task automatic test_errors();
@@ -1748,6 +1869,64 @@ module marialite_ts_tb;
     reg_write_task(ADDRESS_LANE_ENABLE, 32'hF);
     drain("errors");
     check_counters("errors");
+    errors_elastic_loss(number);
+    errors_after_cut(number + 3, period);
+  endtask
+
+  // three fragments back to back on lane 2 alone, whose markers each wait out
+  // their round, so the elastic buffer overflows inside the third fragment
+  task automatic errors_elastic_loss(bit [31:0] number);
+    real start;
+    fragment lossy;
+    clear_counters();
+    start = $realtime + 1000.0;
+    void'(plan(2, number, 2, start, 0));
+    void'(plan(2, number + 1, 2, start, 0));
+    lossy = plan(2, number + 2, 100, start, 0);
+    lossy.loss_allowed = 1'b1;
+    drain("elastic buffer loss");
+    $display("elastic buffer loss: fragment %08h lost %0d words in %0d runs", lossy.number, lossy.lost, lossy.loss_runs);
+    if (lossy.lost == 0)
+      fail($sformatf("elastic buffer loss: the lone markers lost no word of fragment %08h", lossy.number));
+    check_counters("elastic buffer loss");
+  endtask
+
+  // with every output held, lane 0 fills its 32 pages and its second fragment
+  // is cut at word 257, and lanes 1 and 3 are cut at word 769. the words after
+  // each cut carry a wrong end word and err flags, which must not count.
+  task automatic errors_after_cut(bit [31:0] number, real period);
+    real start;
+    fragment long_end;
+    fragment stray_end;
+    fragment cut;
+    clear_counters();
+    ready_mode = 2;
+    start = $realtime + 1000.0;
+    void'(plan(0, number, MAX_FRAGMENT, start, 0));
+    long_end = plan(1, number, 790, start, 0);
+    set_crc_bad(long_end);
+    stray_end = plan(3, number, 790, start, 0);
+    stray_end.flags[789] = 4'b0000;
+    stray_end.flags[779] = 4'b0100;
+    cut = plan(0, number + 4, 400, start + period, 0);
+    set_crc_bad(cut);
+    for (int k = 0; k < 5; k++) begin
+      set_error_word(long_end, 770 + k);
+      set_error_word(cut, 260 + k);
+    end
+    long_end.kind = EXPECT_LONG;
+    stray_end.kind = EXPECT_LONG;
+    cut.kind = EXPECT_PREFIX;
+    cut.exact_discard = 1'b1;
+
+    wait_lanes_idle();
+    wait_cycles(WRITE_DELAY_MAX);
+    reg_expect(ADDRESS_FREE_PAGES, 32'h0820_0800, "pages after the cuts");
+    drain("cut fragments");
+    if (!cut.done || cut.received != 256 || !cut.error_seen)
+      fail($sformatf("cut fragments: fragment %08h of input 0 ended with %0d words, error %0d, expected 256 with error",
+                     cut.number, cut.received, cut.error_seen));
+    check_counters("cut fragments");
   endtask
 
   task automatic test_backpressure();

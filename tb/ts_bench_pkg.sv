@@ -46,6 +46,10 @@ package ts_bench_pkg;
     int error_words;
     bit crc_bad;
     bit exact_discard;
+    // words lost into a full elastic buffer, found as gaps at the output
+    bit loss_allowed;
+    int lost;
+    int loss_runs;
     real start_ns;
     real marker_ns;
     bit measure_open;
