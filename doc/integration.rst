@@ -229,8 +229,9 @@ Register port
 
 The register port is four-phase and unclocked.
 The master sets ``reg_addr``, ``reg_write`` and ``reg_wdata``, then raises ``reg_req`` and holds all of them until ``reg_ack`` rises.
-``reg_req`` passes a two-flop synchronizer, the access is made in the cycle after, and ``reg_ack`` rises one cycle later.
-For a read, ``reg_rdata`` is loaded one cycle before ``reg_ack`` rises and holds until the next read.
+``reg_req`` passes a two-flop synchronizer.
+With ``reg_req`` first sampled high at core edge 1, the synchronized request is seen after edge 2 and the access is made in the cycle from edge 3 to edge 4: counters are read or cleared, a register is written and ``reg_rdata`` is loaded at edge 4, and ``reg_ack`` rises at edge 5.
+``reg_rdata`` holds until the next read.
 The master then lowers ``reg_req``, and the block lowers ``reg_ack`` when it sees ``reg_req`` low.
 
 Inside the block every path from a ``reg_*`` input to its first flop, and from the ``reg_ack`` and ``reg_rdata`` flops to their pins, is held to 4.0 ns by ``set_max_delay``.
@@ -284,7 +285,7 @@ Resets
    * - ``core_rst_n``
      - Clears every core register, every queue and the configuration. Through a synchronizer in each lane domain it also clears each lane's write side, so both halves of every lane buffer restart empty. While it is low, every ``tx<n>_valid`` and ``reg_ack`` is 0.
    * - ``rx<n>_rst_n``
-     - Stops lane n's writes and keeps its write pointer. In the core it flushes the lane's buffer, closes its open fragment as truncated and drops the lane from deskew until a newer marker arrives. The other lanes, the queues and the outputs run on.
+     - Stops lane n's writes and keeps its write pointer. In the core it flushes the lane's buffer, closes its open fragment as truncated, and the lane rejoins deskew at its next marker that is newer than the last released number (its first marker after the reset is dropped at once when it is not newer). The other lanes, the queues and the outputs run on.
 
 Both resets are asserted asynchronously and released through synchronizers, so they need no timing from the chip beyond a clean edge.
 ``rx<n>_rst_n`` must stay low for at least eight cycles of a running ``rx<n>_clk`` (100 ns).
@@ -365,7 +366,8 @@ Test
      - ``scan_out[11]``
 
 ``scan_en`` selects shift in every chain and opens the clock gates.
-``test_mode`` holds the outputs of the reset synchronizers inactive and disables the SRAMs, so that shift does not depend on the resets or the memories.
+``test_mode`` holds the outputs of the reset synchronizers inactive and disables the SRAMs, so that shift does not depend on the memories.
+``core_rst_n`` must be high during shift and capture, since it clears the core reset synchronizer's two flops, which are in a core chain.
 Both are 0 in operation, and the func views hold them at 0.
 
 Each chain runs on one clock and ends on a flop of that clock, with no lock-up latch at either end.
@@ -433,7 +435,7 @@ The netlist, the GDS, the SPEF, the Liberty views, the register-port reports, th
 
 Software sees two changes (``doc/interface.rst``):
 
-- ``STATUS`` bits 8:5 hold a sticky page-exhaustion flag for inputs 3 to 0, set when an input needed a page and none was free, and cleared by writing a one to the bit; bits 1:0 are unchanged.
+- ``STATUS`` bits 8:5 hold a sticky page-exhaustion flag for inputs 3 to 0, set when an input needed a page and none was free, and cleared by writing a one to the bit; bits 4:0 are unchanged.
 - ``ID`` reads 0x4D54_5302, where release 1.2 reads 0x4D54_5301.
 
 The flags are four spare scan flops, so three core chains are one flop longer:

@@ -87,7 +87,7 @@ Ports
    * - ``test_mode``
      - in
      - 1
-     - Test mode. Holds the reset synchronizers' outputs inactive and the SRAMs disabled. 0 in operation.
+     - Test mode. Holds the reset synchronizers' outputs inactive and the SRAMs disabled. 0 in operation. ``core_rst_n`` must be high during shift and capture, since it clears the core reset synchronizer's two flops, which are in a core chain.
    * - ``scan_en``
      - in
      - 1
@@ -120,9 +120,11 @@ Each 32-bit word enters it as four bytes, least significant byte first, so the v
 Timeframes follow a common period of at least 768 words of the slowest lane.
 Each lane sends at most one fragment per timeframe and skip words for the rest of the period.
 The block carries every word of this traffic when the timeframes are spread, which means that any four consecutive timeframes go to four different outputs.
+This holds for fragments that close with their end word.
+A fragment that loses its end flag keeps its last page until its lane's next marker, so at slot lengths with no page to spare a later fragment of its input may lose words, which are counted and flagged as for any page exhaustion.
 
 Each lane has an elastic buffer of ``DEPTH`` words (14 in this build, so the tolerated lane skew is 7 words).
-A word that arrives while the buffer is full is lost, and the next word that is stored carries a loss flag that marks its fragment as bad and is counted.
+A word that arrives while the buffer is full is lost, and the next word that is stored carries a loss flag that marks its fragment as bad and is counted in ``OVERFLOWS``.
 
 Deskew
 ------
@@ -134,13 +136,24 @@ It ends when every taking-part lane holds a marker, or 12 core cycles after it s
 The round length is (``DEPTH``/2 + 1) lane words at 80 MHz, rounded up to whole core cycles, because markers that are ``DEPTH``/2 words apart at the pins can reach the head registers up to ``DEPTH``/2 + 1 lane periods apart.
 
 At the end of a round every held marker is consumed.
-The aligned number is the number that most held lanes carry.
-On a tie the older number wins, where A is older than B when (B - A) mod 2^32 lies in 1 to 2^31 - 1.
-The lanes that carry the aligned number are released together with the destination ``map[N mod 16]``.
-The other held markers are discarded with their fragments, and each is counted in ``MARKERS_DISCARDED``.
-A marker whose number is not newer than the last released number takes no part in the vote and is discarded in the same way when its round ends, so a lane whose marker arrives after its timeframe was released loses that fragment.
-A lane that rejoins after a lane reset, or after its ``LANE_ENABLE`` bit is set again, discards such stale markers at once and still takes part, so a round waits for its newer marker up to the round length.
-When no number is older than every other held number (numbers exactly 2^31 apart), nothing is released and every held marker is discarded and counted.
+A held marker takes part in the vote when its number is newer than the last released number, where A is older than B, and B newer than A, when (B - A) mod 2^32 lies in 1 to 2^31 - 1.
+A marker whose number is not newer takes part only when every taking-part lane holds that same number in the round, and never when its number equals the last released number.
+After a core reset no number has been released, so every marker takes part until the first release.
+The same holds while no lane takes part, that is while every lane is disabled or in reset.
+
+A number wins when, against each other number that takes part, it has more votes, or as many and is older.
+The lanes that carry the winning number are released together with the destination ``map[N mod 16]``.
+When no number wins, nothing is released.
+Every held marker that is not released is discarded with its fragment and counted in ``MARKERS_DISCARDED``.
+
+The winning number becomes the last released number when at least two lanes carry it or when every taking-part lane carries it.
+A lone lane that is released while other lanes take part leaves the last released number as it was, so one corrupted marker costs only its own fragment, and a restarted numbering is released as soon as every taking-part lane shows one number.
+A lane whose marker arrives after its timeframe was released on at least two lanes loses that fragment, since its number is then not newer than the last released number.
+A lane that rejoins after a lane reset, or after its ``LANE_ENABLE`` bit is set again, discards its first held marker at once when that marker is not newer than the last released number, and still takes part, so a round waits for its next marker up to the round length.
+
+The skew tolerance is ``DEPTH``/2 words at the pins.
+A marker captured more than ``DEPTH``/2 words after the first marker of its round may be aligned or discarded, depending on the clock phases, up to the round length plus one core cycle (about 9.0 lane words at ``DEPTH`` 14).
+A later marker is discarded.
 
 After the release each lane runs alone until the fragment closes.
 A lane word that is not a marker and arrives while the lane has no open fragment is discarded and counted in ``WORDS_DISCARDED``.
@@ -158,10 +171,10 @@ It is closed as truncated, and marked bad, when any of the following happens whi
 - a new marker reaches the head of the lane (the marker then takes part in deskew),
 - the lane is disabled by ``LANE_ENABLE``,
 - the lane is reset,
-- its 769th word arrives (the word is discarded),
+- its 769th word arrives, an ``end`` word included (the word is discarded; a marker there closes the fragment as in the first case),
 - a page is needed and none is free (the word is discarded).
 
-After a truncation, the lane's words up to the next marker are discarded and counted in ``WORDS_DISCARDED``.
+After a truncation, the lane's words up to the next marker are discarded and counted in ``WORDS_DISCARDED``, and they add nothing to ``CRC_ERRORS`` or ``DECODE_ERRORS``.
 A fragment whose marker finds no free page is discarded whole and counted once in ``TRUNCATED``, and its words after the marker are counted in ``WORDS_DISCARDED``.
 Every truncation is counted in ``TRUNCATED``.
 In revision 2, a page that is needed when none is free also sets the input's flag in ``STATUS`` (see Register port).
@@ -175,7 +188,8 @@ Slots and rotation
 
 Time is divided into slots of ``SLOT_LENGTH`` core cycles (16 to 256).
 At each slot boundary the rotation ``s`` advances by one, modulo 4.
-The first boundary comes two core cycles after the core reset synchronizer releases, and the first slot has rotation 0.
+``core_rst_n`` is released through a two-flop synchronizer: with ``core_rst_n`` first sampled high at core edge 1, the core leaves reset after edge 2, and the first slot boundary is edge 4.
+The first slot has rotation 0.
 Let P be map[0] to map[3] when the map is spread (map[k + 4] = map[k] for every k and map[0] to map[3] are four different outputs), and 0, 1, 2, 3 otherwise.
 In slot ``s``, output P[k] reads input (k + s) mod 4, for k = 0 to 3.
 Each input therefore serves exactly one of its queues per slot, and every output reads from exactly one input.
@@ -217,7 +231,7 @@ Every word that is read from a queue reaches the output, whatever ``tx<n>_ready`
 
 Throughput and latency, with ``tx<n>_ready`` high:
 
-- the first word of a slot is at the output pin (``tx<n>_valid`` high) within 6 core cycles after the slot boundary, when its queue holds data at the boundary,
+- the first word of a slot is at the output pin (``tx<n>_valid`` high) 5 core cycles after the slot boundary when its queue holds data at the boundary, unless an earlier hold of ``tx<n>_ready`` has left the output behind, which delays it by the words that the output is behind, up to 14 cycles in all (this misses the requirements' limit of 6 cycles),
 - the output moves one word per core cycle while its queue holds data, except for two cycles after each fragment end, which carry that frame's descriptor and CRC, so the next frame's first word follows the last data word within three cycles,
 - a slot's reads are issued from the last cycle of the previous slot up to the slot's fourth-last cycle, and an open frame is closed in the third-last cycle.
 
@@ -229,8 +243,8 @@ The port is four-phase and unclocked.
 1. The master sets ``reg_addr``, ``reg_write`` and ``reg_wdata`` and then raises ``reg_req``.
    It holds them until ``reg_ack`` rises.
 2. ``reg_req`` passes a two-flop synchronizer.
-   The access is made in the cycle after, and ``reg_ack`` rises one cycle later.
-   For a read, ``reg_rdata`` is loaded one cycle before ``reg_ack`` rises and holds until the next read.
+   With ``reg_req`` first sampled high at core edge 1, the synchronized request is seen after edge 2 and the access is made in the cycle from edge 3 to edge 4: counters are read or cleared, a register is written and ``reg_rdata`` is loaded at edge 4, and ``reg_ack`` rises at edge 5.
+   ``reg_rdata`` holds until the next read.
 3. The master lowers ``reg_req``, and the block lowers ``reg_ack`` when it sees ``reg_req`` low.
 
 While ``core_rst_n`` is low the port takes no access and ``reg_ack`` and ``reg_rdata`` are 0.
@@ -283,7 +297,7 @@ Revision 2 adds a page-exhaustion flag for each input, because ``TRUNCATED`` cou
      - ``SLOT_LENGTH``
      - RW
      - 64
-     - Slot length in core cycles, bits 8:0. A value below 16 is stored as 16 and a value above 256 as 256.
+     - Slot length in core cycles, bits 8:0. A value below 16 is stored as 16 and a value above 256 as 256. The whole written value is compared, so 0x200 or 0x8000_0040 is stored as 256.
    * - 0x03
      - ``MAP``
      - RW
@@ -308,7 +322,7 @@ Revision 2 adds a page-exhaustion flag for each input, because ``TRUNCATED`` cou
      - output n counter k
      - RW
      - 0
-     - k = 0 ``FRAMES``: frames sent. k = 1 ``WORDS``: words transferred, descriptor and CRC included. A write clears the counter.
+     - k = 0 ``FRAMES``: frames sent, counted at the frame's CRC word. k = 1 ``WORDS``: words transferred, descriptor and CRC included. A write clears the counter.
 
 .. list-table:: Lane counters
    :header-rows: 1
@@ -325,10 +339,10 @@ Revision 2 adds a page-exhaustion flag for each input, because ``TRUNCATED`` cou
      - Words written into a queue, the marker included.
    * - 2
      - ``CRC_ERRORS``
-     - Fragments whose ``end`` word does not match their CRC.
+     - Fragments whose ``end`` word is written into their queue and does not match their CRC.
    * - 3
      - ``DECODE_ERRORS``
-     - Words flagged ``err`` in released fragments.
+     - Words flagged ``err`` that a released fragment writes into its queue. A loss into a full elastic buffer is counted in ``OVERFLOWS`` alone.
    * - 4
      - ``MARKERS_DISCARDED``
      - Markers discarded by deskew.
@@ -372,7 +386,7 @@ The register access is made in one core cycle (see Register port), and every cou
      - 1
    * - Output
      - ``FRAMES``, ``WORDS``
-     - The word leaves the output pins with ``tx<n>_ready`` high
+     - The cycle after the word leaves the output pins with ``tx<n>_ready`` high
      - Count before
      - 1
 
@@ -401,7 +415,7 @@ Requests that meet
    * - ``SLOT_LENGTH`` written near a boundary
      - The slot counter loads the length at each boundary. A write made in the last cycle of a slot takes effect at the boundary after next.
    * - ``LANE_ENABLE`` cleared in mid-fragment
-     - The open fragment is closed as truncated and the lane's later words are discarded.
+     - The open fragment is closed as truncated and the lane's later words are discarded. Its markers are counted in ``MARKERS_DISCARDED`` and its other words in ``WORDS_DISCARDED``.
    * - Counter read or clear in the cycle it counts
      - See the counter rules above.
    * - ``STATUS`` write that clears a flag, in the cycle of a no-page event of the same input (revision 2)
@@ -425,9 +439,9 @@ While ``core_rst_n`` is low, every ``tx<n>_valid`` and ``reg_ack`` is 0.
 
 A lane reset alone stops its lane's writes and keeps the write pointer.
 In the core it acts as a synchronous flush through a two-flop synchronizer.
-The flush empties the lane's buffer, closes its open fragment as truncated and drops the lane from deskew until it shows a marker newer than the last released number.
+The flush empties the lane's buffer and closes its open fragment as truncated, and the lane then rejoins deskew as described in section Deskew.
 The lane takes words again from the third rising edge of ``rx<n>_clk`` after ``rx<n>_rst_n`` rises, or the fourth when the rise misses the synchronizer's setup time.
 Words held in the lane's buffer when the flush starts are dropped and not counted.
-After a core reset a lane takes words from the fifth rising edge of ``rx<n>_clk`` after the core reset is released in the core.
+After a core reset a lane takes words from the fifth rising edge of ``rx<n>_clk`` after the core reset is released in the core, which is after core edge 2 as counted in section Slots and rotation.
 ``rx<n>_rst_n`` must stay low for at least eight cycles of a running ``rx<n>_clk`` (100 ns), so that the core sees the flush.
 No core flop is cleared asynchronously by a lane reset.

@@ -134,11 +134,15 @@ A marker at the head of such a lane is held in its head register.
 A round starts when the first marker is held and ends when every taking-part lane holds a marker, or (``DEPTH``/2 + 1) lane words at 80 MHz later, rounded up to whole core cycles (12, 13 and 19 cycles at ``DEPTH`` 14, 16 and 24, so 12 in this build).
 
 At the end of the round every held marker is consumed.
-The lanes that carry the aligned number are released together, and the destination is looked up once for all of them.
-The aligned number is the one that most held lanes carry, and on a tie the older.
+The lanes that carry the winning number are released together, and the destination is looked up once for all of them.
+The winning number is the one that most voting lanes carry, and on a tie the older.
 Numbers are compared modulo 2^32 within half the range, so a wrapping number is handled like any other.
 The other held markers are discarded with their fragments and counted.
-A lane whose marker misses its round, or arrives after its timeframe was released, loses that fragment.
+
+A marker votes when its number is newer than the last released number, or when every taking-part lane holds that one number and it is not the last released number itself.
+The last released number moves only with a release of at least two lanes or of every taking-part lane, and it is forgotten after a core reset and while no lane takes part.
+A lone corrupted marker therefore costs only its own fragment, and a restarted numbering is released once every lane shows it, while a lane whose marker arrives after its timeframe was released still loses that fragment.
+A rejoining lane drops its first marker at once when it is not newer, so that a stale marker cannot end the next round early.
 The exact rules are in the Interface document, section Deskew.
 
 Queue write and CRC check
@@ -148,13 +152,15 @@ A released fragment is written into queue (i, d) of its input i, where d is the 
 Every fragment starts on a fresh page.
 The CRC-32 is computed over the marker and payload as they are written and compared with the ``end`` word.
 A mismatch, a word flagged ``err`` or a lost word marks the fragment as bad in its page metadata.
+The loss flag travels beside ``err`` from the elastic buffer, so a loss is counted in ``OVERFLOWS`` alone and not in ``DECODE_ERRORS``.
+The CRC and decode counts take only the words that the queue manager writes, since the deskew keeps streaming a fragment that the queue manager has already cut.
 
 An open fragment is closed as truncated, and marked bad, in any of these cases:
 
 - a new marker arrives on its lane,
 - its lane is disabled,
 - its lane is reset,
-- its 769th word arrives without an ``end`` flag,
+- its 769th word arrives, an ``end`` word included (the word is discarded; a marker there closes the fragment as in the first case),
 - it needs a page and none is free.
 
 Closing on a new marker is what keeps one lost ``end`` flag from holding its queue open.
@@ -253,42 +259,25 @@ Pipeline
      - read address register, SRAM port B, bank read-data register, crossbar into the output register, frame and skid stage, pin register
 
 The read address register is loaded at the slot boundary, the SRAM samples it one cycle later, and the bank read-data register, output register, skid stage and pin register follow one cycle each.
-The first word of a slot is therefore at the pin five cycles after the boundary, within the limit of six.
+The first word of a slot is therefore at the pin five cycles after the boundary, within the limit of six, unless an earlier hold has left the output behind (see below).
 The read pipeline has no stage to spare.
 
 The crossbar is one cycle from each of the eight bank read-data registers to each of the four output registers.
 An input reads only one of its banks per cycle, so the bank select travels with the data.
 
-The limit of six cycles applies to an output that ``tx<n>_ready`` does not hold.
+The requirements limit the time from a slot boundary to the slot's first word at the pin to six cycles, and the design misses that limit after ``tx<n>_ready`` has held an output.
 A held output keeps its words in the skid buffer.
 Once ready is high again, the pin sends a word in every cycle, but the read issue refills the skid buffer as fast as it empties.
 The output therefore stays behind by the words it held until its skid buffer is down to the one word in passage, and every first word in that time reaches the pin later by as many cycles.
 While its queues keep data, this can last for many slots.
+First words at 7 and 8 cycles after the boundary have been seen with ready high from before the boundary on.
+By this mechanism the delay is at most five cycles plus the nine words that the ten-entry skid buffer can hold ahead of the word in passage, 14 cycles, a bound that no run has measured.
 
 The probe build (``make bench-probes``) measures the cycles from each boundary to the slot's first word at the pin, for every slot whose queue holds a word or an owed descriptor at the boundary.
 The source of each first word is taken where the word enters the skid buffer, and every frame that the testbench assembles must begin at one of these words.
 A slot is left out when its output is held or behind in any of the six cycles from the boundary, or when the core reset is asserted before its first word is due.
 Each run prints the number of slots left out for each reason.
-Before this scope, the probe left out a slot only within twelve slots and 16 cycles of a cycle with ``tx<n>_ready`` low, and it measured complete frames only, so three tests failed.
-
-.. list-table:: Slot latency of the probe runs that failed
-   :header-rows: 1
-   :widths: 16 54 30
-
-   * - Test
-     - Cause of the failure
-     - Result with the present scope
-   * - ``backpressure``
-     - 18 slots of 64 cycles at 7 cycles, 808 to 1008 cycles after their output was last held and still two words behind
-     - 406 slots at 5 cycles, 228 left out as held or behind
-   * - ``core_reset``
-     - 6 slots without a frame. The two core resets cut four frames after their first word had reached the pin at 5 cycles, and two slots began one cycle before the second reset.
-     - 666 slots at 5 cycles, the four cut frames included, 2 left out for the reset
-   * - ``pages``
-     - 32 slots of 64 cycles at 7 cycles on output 2, which the test mode phase had held until every word was queued and which stayed two words behind for 44 slots after ready returned
-     - 276 slots at 5 cycles, 60 left out as held or behind
-
-No measured slot misses the limit, and the three tests are part of ``make bench-probes``.
+Every measured slot has its first word at 5 cycles, so the figure covers outputs that ready has not held or left behind, and not the miss above.
 
 Resets
 ------
@@ -302,9 +291,9 @@ Each clock domain has its own active-low reset input.
    * - Reset
      - Effect
    * - ``core_rst_n`` alone
-     - Asserted asynchronously and released through a reset synchronizer on ``core_clk``. It clears every core register, every queue and the configuration. Through a reset synchronizer in each lane domain it also clears each lane's capture register, write side and write pointer, so both halves of every buffer restart empty. While it is low, every ``tx<n>_valid`` and ``reg_ack`` is 0, and the register port takes no access.
+     - Asserted asynchronously and released through a two-flop reset synchronizer on ``core_clk``: with ``core_rst_n`` first sampled high at core edge 1, the core leaves reset after edge 2, and the first slot boundary is edge 4. It clears every core register, every queue and the configuration. Through a reset synchronizer in each lane domain it also clears each lane's capture register, write side and write pointer, so both halves of every buffer restart empty. While it is low, every ``tx<n>_valid`` and ``reg_ack`` is 0, and the register port takes no access.
    * - ``rx<n>_rst_n`` alone
-     - Clears no flop. It is synchronized into ``rx<n>_clk`` as a synchronous write disable, so the lane stops writing and keeps its write pointer. It is synchronized into the core as a synchronous flush, which loads the read pointer from the synchronized write pointer, closes the lane's open fragment as truncated, and drops the lane from deskew until it shows a marker newer than the last released number. The other lanes, the queues and the outputs run on.
+     - Clears no flop. It is synchronized into ``rx<n>_clk`` as a synchronous write disable, so the lane stops writing and keeps its write pointer. It is synchronized into the core as a synchronous flush, which loads the read pointer from the synchronized write pointer, closes the lane's open fragment as truncated, and the lane then rejoins deskew, dropping its first marker at once if it is not newer than the last released number. The other lanes, the queues and the outputs run on.
    * - Both together
      - The core reset governs. Both halves of the lane buffer restart empty, and the lane takes part in deskew from its first marker after both resets have ended.
 
@@ -438,8 +427,8 @@ Its net is given a buffer tree by location after global placement, with at most 
 Power grid
 ~~~~~~~~~~
 
-The grid is Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps.
-The Metal5 straps also cross the SRAMs' vertical Metal4 supply pins and connect them.
+The grid is Metal1 cell rails and vertical TopMetal1 straps, and the cell rails join TopMetal1 directly.
+Metal5 straps lie only over the SRAMs, where they join the SRAMs' vertical Metal4 supply pins to TopMetal1.
 The TopMetal1 straps are the block's supply pins.
 TopMetal2 is left to the chip.
 Static IR drop is at most 3% on each rail, and this share is the block's part of the chip's budget.
@@ -545,6 +534,8 @@ Test
 The block has full scan with twelve chains, eight in the core domain and one in each lane domain.
 Chains are stitched by location and never mix clocks, and no chain ends on a synchronizer's first stage.
 ``scan_en`` drives the clock gates' test enable and ``test_mode`` holds the reset synchronizers' outputs inactive and the SRAMs disabled.
+``core_rst_n`` must be high during shift and capture, since it clears the core reset synchronizer's two flops, which are in a core chain.
+The lane resets do not reach the chains.
 Clock gates cover every register group with an enable: buffer words, page entries, queue pointers, counters, configuration, skid entries and read-data registers.
 
 Sizes and margins
