@@ -428,7 +428,8 @@ Release 1.3 (revision 2)
 ------------------------
 
 Release 1.3 is release 1.2's routed database with revision 2 wired into its spare cells in the metal layers alone (``doc/revision2.rst``).
-``make signoff`` builds it and signs it off under ``signoff/marialite_ts_eco1.toml`` (``marialite_ts-eco1``); ``make signoff-1.2`` still signs off release 1.2. The figures of this section are those of run r22 (``runs/r22_release_1_3.rst``), which passed sign-off but has had no release run.
+At commit 685a877, ``make signoff`` builds it and signs it off under ``signoff/marialite_ts_eco1.toml`` (``marialite_ts-eco1``); from release 1.4 on its make file (``eco/eco1.mk``) is no longer included, and it is outside the build and CI. The figures of this section are those of run r22 (``runs/r22_release_1_3.rst``), which passed sign-off but has had no release run.
+Release 1.3 is release 1.2's logic with revision 2, so it does not carry the deskew and counter mends of release 1.4.
 No cell is added, removed, moved or resized, so the base layers, the outline, the pins and their order equal release 1.2's, as sign-off's frozen comparison with release 1.2's final database checks (``ports``, ``pins``, ``pin_order``, ``outline``, ``base_layers`` and ``clock_tree``, with the four flag flops as the only new clock sinks).
 The LEF is therefore release 1.2's, and the chip's floorplan, pin assignment, supply and clock plans do not change.
 The netlist, the GDS, the SPEF, the Liberty views, the register-port reports, the spare list and the chain description are new; the SDCs are unchanged.

@@ -5,6 +5,7 @@ Revision 2 of Marialite-TS is release 1.3.
 It adds a sticky page-exhaustion flag for each input in ``STATUS`` bits 8:5, and ``ID`` reads 0x4D54_5302 so that software can tell the revision.
 The interface document gives the register rules of both revisions.
 Everything else is that of release 1.2, and the change is made in the metal layers alone on release 1.2's routed database, with its spare cells.
+Its scripts and patches run at commit 685a877, since the RTL of release 1.4 no longer takes the patches exactly.
 
 Run r11 showed that input 0 needs all 32 of its pages at slot lengths of 157 to 161 cycles.
 When an input runs out of pages, revision 1 shows the loss only in ``TRUNCATED``, which counts five causes, so software cannot tell that the queues ran dry.
