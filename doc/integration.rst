@@ -245,30 +245,30 @@ These paths are not arcs of the Liberty views, so their figures are given here.
      - Limit
      - Slow
      - Fast
-   * - ``reg_addr`` pin to first flop (worst ``reg_addr[0]``)
+   * - ``reg_addr`` pin to first flop (worst ``reg_addr[4]``)
      - 4.0 ns
-     - 0.277 ns
-     - 0.101 ns
+     - 0.241 ns
+     - 0.086 ns
    * - ``reg_req`` pin to first synchronizer flop
      - 4.0 ns
-     - 0.114 ns
-     - 0.048 ns
+     - 0.106 ns
+     - 0.045 ns
    * - ``reg_wdata`` pin to first flop (worst ``reg_wdata[2]``)
      - 4.0 ns
-     - 0.149 ns
-     - 0.061 ns
+     - 0.194 ns
+     - 0.074 ns
    * - ``reg_write`` pin to first flop
      - 4.0 ns
-     - 0.134 ns
-     - 0.056 ns
+     - 0.119 ns
+     - 0.049 ns
    * - ``reg_ack`` flop clock pin to pin
      - 4.0 ns
-     - 0.656 ns
-     - 0.259 ns
-   * - ``reg_rdata`` flop clock pin to pin (worst ``reg_rdata[23]``)
+     - 0.659 ns
+     - 0.261 ns
+   * - ``reg_rdata`` flop clock pin to pin (worst ``reg_rdata[25]``)
      - 4.0 ns
-     - 0.720 ns
-     - 0.278 ns
+     - 0.697 ns
+     - 0.270 ns
 
 The chip must hold each wire from the slow-control block to a ``reg_*`` input, and from ``reg_ack`` and ``reg_rdata`` back to it, to 4.0 ns (``set_max_delay 4.0 -datapath_only`` between the two blocks' pins).
 With both halves at 4.0 ns, ``reg_rdata`` is settled at the master at least 0.7 ns before ``reg_ack`` rises there, and address and data are settled at their first flops more than one core cycle before the synchronized request samples them.
@@ -285,7 +285,7 @@ Resets
    * - ``core_rst_n``
      - Clears every core register, every queue and the configuration. Through a synchronizer in each lane domain it also clears each lane's write side, so both halves of every lane buffer restart empty. While it is low, every ``tx<n>_valid`` and ``reg_ack`` is 0.
    * - ``rx<n>_rst_n``
-     - Stops lane n's writes and keeps its write pointer. In the core it flushes the lane's buffer, closes its open fragment as truncated, and the lane rejoins deskew at its next marker that is newer than the last released number (its first marker after the reset is dropped at once when it is not newer). The other lanes, the queues and the outputs run on.
+     - Stops lane n's writes and keeps its write pointer. In the core it flushes the lane's buffer, closes its open fragment as truncated, and the lane rejoins deskew (its first marker after the reset is dropped at once when it is not newer than the last released number). The other lanes, the queues and the outputs run on.
 
 Both resets are asserted asynchronously and released through synchronizers, so they need no timing from the chip beyond a clean edge.
 ``rx<n>_rst_n`` must stay low for at least eight cycles of a running ``rx<n>_clk`` (100 ns).
@@ -306,42 +306,42 @@ Test
      - Output
    * - 0
      - ``core_clk``
-     - 941
+     - 942
      - ``scan_in[0]``
      - ``scan_out[0]``
    * - 1
      - ``core_clk``
-     - 941
+     - 943
      - ``scan_in[1]``
      - ``scan_out[1]``
    * - 2
      - ``core_clk``
-     - 941
+     - 943
      - ``scan_in[2]``
      - ``scan_out[2]``
    * - 3
      - ``core_clk``
-     - 942
+     - 943
      - ``scan_in[3]``
      - ``scan_out[3]``
    * - 4
      - ``core_clk``
-     - 941
+     - 942
      - ``scan_in[4]``
      - ``scan_out[4]``
    * - 5
      - ``core_clk``
-     - 941
+     - 943
      - ``scan_in[5]``
      - ``scan_out[5]``
    * - 6
      - ``core_clk``
-     - 941
+     - 943
      - ``scan_in[6]``
      - ``scan_out[6]``
    * - 7
      - ``core_clk``
-     - 942
+     - 943
      - ``scan_in[7]``
      - ``scan_out[7]``
    * - 8
@@ -367,8 +367,8 @@ Test
 
 ``scan_en`` selects shift in every chain and opens the clock gates.
 ``test_mode`` holds the outputs of the reset synchronizers inactive and disables the SRAMs, so that shift does not depend on the memories.
-``core_rst_n`` must be high during shift and capture, since it clears the core reset synchronizer's two flops, which are in a core chain.
 Both are 0 in operation, and the func views hold them at 0.
+``core_rst_n`` must be high during shift and capture, since it clears the core reset synchronizer's two flops, which are in a core chain.
 
 Each chain runs on one clock and ends on a flop of that clock, with no lock-up latch at either end.
 Chains of the same clock can be joined directly.
