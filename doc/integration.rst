@@ -3,9 +3,10 @@ Integration
 
 Marialite-TS is delivered as a hardened block, ``marialite_ts``, with an L-shaped outline that wraps around the receive PHY.
 The chip places four copies, each with its PHY in the notch.
-The views in this document are those of release 1.2, from run r18 at commit f6436bd (``make -j2 signoff RUN=r18 NUM_CORES=6 SIGNOFF_RECORD=1`` in a fresh clone with an empty build folder), and every figure below is from that run unless another run is named.
-Release 1.2 is a new layout of release 1.0's netlist: its LEF outline and pins equal release 1.0's, as sign-off's frozen comparison of r18's final database with 1.0's routed database shows (ports, pins, pin order and outline 0 changes; logic 0 changes beside the 101 spare flops that its except list allows), and ``make check-views`` shows the LEF equal to that database's outline and the GDS pins.
-The GDS, the netlist, the SPEF, the Liberty views and the register-port reports are new; the SDCs are those of release 1.0.
+The views in this document are those of release 1.4, from run r23 (the flow of commit db13bcf in a fresh clone with an empty build folder, signed off at commit 5b89699), and every figure below is from that run unless another run is named.
+Release 1.4 is a new layout of the RTL with the deskew and counter mends: its LEF outline and pins equal release 1.0's, as sign-off's frozen comparison of r23's final database with 1.0's routed database shows (ports, pins, pin order and outline 0 changes), and ``make check-views`` shows the LEF equal to that database's outline and the GDS pins.
+The GDS, the netlist, the SPEF, the Liberty views, the register-port reports, the spare list and the chain description are new; the SDCs are those of release 1.0.
+Software sees the mends as described in the interface document (section Deskew and the lane counters); the registers and their addresses are those of release 1.2.
 
 Outline and keep-outs
 ---------------------
@@ -122,10 +123,10 @@ The chip's TopMetal2 straps must run horizontally across the L and connect to ea
      - Result
    * - Block, from its TopMetal1 stripes (sign-off, every stripe a source)
      - 3%
-     - 0.251% (3.01 mV), 0.087% (1.05 mV) in release 1.0
+     - 0.163% (1.95 mV) on ``VDD`` and 0.080% on ``VSS``, 0.251% in release 1.2 and 0.087% in release 1.0
    * - Left for the chip's grid down to the stripes
      - 3%
-     - 2.75%
+     - 2.83%
 
 The block's figure counts every stripe as an ideal source, so the chip's own drop from its bumps to the stripes must stay within what is left of the 3%.
 
@@ -149,38 +150,38 @@ The limits are 2.7 ns of insertion for every clock, and 0.6 ns of skew for ``cor
      - Fast: skew
    * - ``core_clk``
      - 8.696 ns
-     - 1.977 / 2.283 ns
-     - 0.430 ns
-     - 0.893 / 1.031 ns
-     - 0.179 ns
+     - 1.847 / 2.199 ns
+     - 0.434 ns
+     - 0.820 / 0.969 ns
+     - 0.171 ns
    * - ``rx0_clk``
      - 12.498 ns
-     - 0.836 / 0.938 ns
-     - 0.193 ns
-     - 0.363 / 0.411 ns
-     - 0.087 ns
+     - 0.816 / 0.925 ns
+     - 0.183 ns
+     - 0.359 / 0.417 ns
+     - 0.091 ns
    * - ``rx1_clk``
      - 12.498 ns
-     - 0.836 / 0.931 ns
+     - 0.826 / 0.934 ns
      - 0.182 ns
-     - 0.368 / 0.421 ns
-     - 0.087 ns
+     - 0.363 / 0.418 ns
+     - 0.084 ns
    * - ``rx2_clk``
      - 12.498 ns
-     - 0.840 / 0.961 ns
-     - 0.224 ns
-     - 0.368 / 0.439 ns
-     - 0.117 ns
+     - 0.874 / 1.009 ns
+     - 0.210 ns
+     - 0.387 / 0.464 ns
+     - 0.107 ns
    * - ``rx3_clk``
      - 12.498 ns
-     - 0.871 / 0.985 ns
-     - 0.204 ns
-     - 0.380 / 0.431 ns
-     - 0.089 ns
+     - 0.872 / 0.992 ns
+     - 0.193 ns
+     - 0.383 / 0.437 ns
+     - 0.087 ns
 
-The mean is sign-off's; the maximum and the skew are the project's clock report (``scripts/clock_report.tcl``) on the flow's SPEF of each corner.
-The mean arrival of ``core_clk`` at the slow corner is 0.109 ns later than release 1.0's 1.868 ns, so a chip tree balanced to 1.0's views must be balanced again to 1.2's.
-The earliest ``core_clk`` sinks are now the SRAM clock pins (``u_banks3.u_sram_high.u_macro/B_CLK`` at 1.853 ns) and the latest a queue flop at 2.283 ns.
+The mean is sign-off's; the maximum and the skew are the project's clock report (``scripts/clock_report.tcl``) on sign-off's SPEF of each corner.
+The mean arrival of ``core_clk`` at the slow corner is 1.847 ns, 0.130 ns earlier than release 1.2's 1.977 ns and 0.021 ns earlier than release 1.0's 1.868 ns, so a chip tree balanced to 1.2's views must be balanced again to 1.4's.
+The earliest ``core_clk`` sink is ``u_banks0.out_bank`` at 1.765 ns and the latest ``u_banks3.write_data_q[7]`` at 2.199 ns.
 
 In mode ``shift`` all five clocks run at 20 MHz (50 ns), with ``scan_en`` and ``test_mode`` high.
 The five clocks are asynchronous to each other in both modes, and the block contains every crossing between them.

@@ -266,7 +266,7 @@ Revision 2 adds a page-exhaustion flag for each input, because ``TRUNCATED`` cou
      - ``ID``
      - ``STATUS``
    * - 1
-     - 1.0, 1.1, 1.2
+     - 1.0, 1.1, 1.2, 1.4
      - 0x4D54_5301
      - Bits 4:0, read-only.
    * - 2

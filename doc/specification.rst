@@ -270,7 +270,7 @@ A held output keeps its words in the skid buffer.
 Once ready is high again, the pin sends a word in every cycle, but the read issue refills the skid buffer as fast as it empties.
 The output therefore stays behind by the words it held until its skid buffer is down to the one word in passage, and every first word in that time reaches the pin later by as many cycles.
 While its queues keep data, this can last for many slots.
-First words at 7 and 8 cycles after the boundary have been seen with ready high from before the boundary on.
+First words at 7 cycles (the probe build's pages run, 44 slots) and at 8 cycles (holds of 1 to 12 cycles ending 3 to 12 cycles before the boundary) have been seen with ready high from before the boundary on.
 By this mechanism the delay is at most five cycles plus the nine words that the ten-entry skid buffer can hold ahead of the word in passage, 14 cycles, a bound that no run has measured.
 
 The probe build (``make bench-probes``) measures the cycles from each boundary to the slot's first word at the pin, for every slot whose queue holds a word or an owed descriptor at the boundary.
