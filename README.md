@@ -9,7 +9,7 @@ The block is one flat level, `marialite_ts`, with an L-shaped outline that fits 
 The picture is the final GDS of run r23 (release 1.4), with the eight SRAMs in one column and the PHY's notch at the lower left; decap cells are marked green and the spare clusters red.
 
 Release 1.4 is a new layout of the RTL with three mends of the deskew and the lane error counters, on the flow of release 1.2.
-It is signed off by run r23 (`runs/r23_release_1_4.rst`): the flow of commit db13bcf in a fresh clone with an empty build folder at six threads, then `signoff run signoff/marialite_ts.toml --record` at commit 5b89699 on that build, which gave `SIGNOFF PASS marialite_ts: 30 passed; not applicable: rebuilt, levels, faults, record` in both modes at the slow, typical and fast corners. The own checks on sign-off's SPEF, the view checks, the strict antenna deck, the model check and the probe build with the witness runs passed beside it, each with its bad cases failing.
+It is signed off by run r23 (`runs/r23_release_1_4.rst`): the flow of commit db13bcf in a fresh clone with an empty build folder at six threads, then `signoff run signoff/marialite_ts.toml --record` at commit 5b89699 on that build, which gave `SIGNOFF PASS marialite_ts: 30 passed; not applicable: rebuilt, levels, faults, record` in both modes at the slow, typical and fast corners. The own checks (on the SPEF of an earlier sign-off of the same build), the view checks, the strict antenna deck, the model check and the probe build with the witness runs passed in the same clone, each with its bad cases failing.
 The steps of `make signoff` were run by hand, side by side, not as the one command, and the commits after 5b89699 add only documents and run records.
 An earlier sign-off of the same build failed only its goal of at most 2,000 cells added against release 1.0 (12,843), a goal set when release 1.2 laid out 1.0's netlist again; a new synthesis renames thousands of gates, so the goal is gone from the configuration.
 Release 1.4 has had no release run, because the slot latency after a `tx<n>_ready` hold misses the requirements' limit and stands in `signoff/pending`, so it is signed off but not released.
