@@ -138,7 +138,7 @@ The round length is (``DEPTH``/2 + 1) lane words at 80 MHz, rounded up to whole 
 At the end of a round every held marker is consumed.
 A held marker takes part in the vote when its number is newer than the last released number, where A is older than B, and B newer than A, when (B - A) mod 2^32 lies in 1 to 2^31 - 1.
 A marker whose number is not newer takes part only when every taking-part lane holds that same number in the round, and never when its number equals the last released number.
-After a core reset no number has been released, so every marker takes part until the first release.
+After a core reset no number has been released, so every marker takes part until the first release that sets the last released number.
 The same holds while no lane takes part, that is while every lane is disabled or in reset.
 
 A number wins when, against each other number that takes part, it has more votes, or as many and is older.
@@ -148,12 +148,11 @@ Every held marker that is not released is discarded with its fragment and counte
 
 The winning number becomes the last released number when at least two lanes carry it or when every taking-part lane carries it.
 A lone lane that is released while other lanes take part leaves the last released number as it was, so one corrupted marker costs only its own fragment, and a restarted numbering is released as soon as every taking-part lane shows one number.
-A lane whose marker arrives after its timeframe was released on at least two lanes loses that fragment, since its number is then not newer than the last released number.
 A lane that rejoins after a lane reset, or after its ``LANE_ENABLE`` bit is set again, discards its first held marker at once when that marker is not newer than the last released number, and still takes part, so a round waits for its next marker up to the round length.
 
 The skew tolerance is ``DEPTH``/2 words at the pins.
-A marker captured more than ``DEPTH``/2 words after the first marker of its round may be aligned or discarded, depending on the clock phases, up to the round length plus one core cycle (about 9.0 lane words at ``DEPTH`` 14).
-A later marker is discarded.
+A marker captured more than ``DEPTH``/2 words after the first marker of its round may or may not be aligned with it, depending on the clock phases, up to the round length plus one core cycle (about 9.0 lane words at ``DEPTH`` 14), and a later marker is not aligned.
+A marker that is not aligned takes part in a round of its own, so it loses its fragment when its timeframe was released on at least two lanes, since its number is then not newer than the last released number, and is released when the timeframe was released on one lane alone.
 
 After the release each lane runs alone until the fragment closes.
 A lane word that is not a marker and arrives while the lane has no open fragment is discarded and counted in ``WORDS_DISCARDED``.

@@ -141,7 +141,7 @@ The other held markers are discarded with their fragments and counted.
 
 A marker votes when its number is newer than the last released number, or when every taking-part lane holds that one number and it is not the last released number itself.
 The last released number moves only with a release of at least two lanes or of every taking-part lane, and it is forgotten after a core reset and while no lane takes part.
-A lone corrupted marker therefore costs only its own fragment, and a restarted numbering is released once every lane shows it, while a lane whose marker arrives after its timeframe was released still loses that fragment.
+A lone corrupted marker therefore costs only its own fragment, and a restarted numbering is released once every lane shows it, while a lane whose marker arrives after its timeframe was released on at least two lanes still loses that fragment.
 A rejoining lane drops its first marker at once when it is not newer, so that a stale marker cannot end the next round early.
 The exact rules are in the Interface document, section Deskew.
 

@@ -128,7 +128,7 @@ Open, and weaknesses noted:
 - The model's cross check compares the closed form with the cycle replay, and both take their write cycles from one function, so an error in that schedule (a hold offset inside it, or a shifted `HOLD_MIN`) is not seen. Only the witness runs, which compare with the RTL's own write cycles, can find it. The drift of the hold between timeframes is not cross-checked.
 - Two mutants survive the bench, each argued equivalent but not proved: the reset of one page's end flag (`ts_queue_manager.sv:261`), which is written at every allocation before it is read, and the valid term of `wr_valid & wr_first` (`ts_queue_manager.sv:165`), redundant because the deskew raises `wr_first` only with `wr_valid`.
 - The sign-off bench's lane periods are 12.498 and 12.5025 ns, +160 and -200 ppm from 12.5 ns. The runs at exactly +-100 ppm are in the probe build (`make bench-witness`), since the sign-off bench has its twelve runs.
-- Beyond the skew tolerance of 7 words, a late marker may be aligned or discarded, depending on the clock phases, up to the round length plus one core cycle (about 9.0 lane words at `DEPTH` 14); a later marker is always discarded.
+- Beyond the skew tolerance of 7 words, a late marker may be aligned or discarded, depending on the clock phases, up to the round length plus one core cycle (about 9.0 lane words at `DEPTH` 14); a later marker is discarded when its timeframe was released on at least two lanes.
 - A loss into a full elastic buffer that is still pending when a lane is disabled is carried by the lane's next stored word after it is enabled again, so that word's fragment is marked bad and the loss is counted then. The documents do not say whether a disable or a lane reset should drop it. The bench's failing-PHY case sends one plain word after its noise to keep the loss out of the traffic that it checks.
 - A lone lane that is released (all other taking-part lanes without a marker in the round) does not set the last released number, so a marker repeated alone on one lane would be released again. When a timeframe is released on one lane alone and the other lanes' markers of it come after the round, those lanes are released together later instead of discarded, out of step with the lone lane.
 - The RTL does not compile in Icarus (unpacked array parameters in `ts_deskew` and `ts_regs`), so the four-state check runs on the synthesized netlist.
