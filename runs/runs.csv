@@ -18,3 +18,4 @@ r18,f6436bd (runs/signoff.csv renewed by --record),"routed, GDS, full sign-off (
 r19,208470b (on r18's build),"release run, signoff run --release (PASS)",+0.305,0.000,+0.100,0,0,"54,521","2,295,022 (cells and SRAMs)"
 r22,fbd05a7,"routed, GDS, full sign-off (PASS)",+0.165,0.000,+0.099,not reported (incremental global route),0,"54,521","2,295,022 (cells and SRAMs)"
 r23,5b89699 (modified),"routed, GDS, full sign-off (PASS)",+0.423,0.000,+0.097,0,0,"54,821","2,297,542 (cells and SRAMs)"
+r24,65e7331,"routed, GDS, full sign-off (PASS)",+0.423,0.000,+0.097,0,0,"54,821","2,297,542 (cells and SRAMs)"

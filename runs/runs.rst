@@ -205,6 +205,16 @@ Runs
      - 0
      - 54,821
      - 2,297,542 (cells and SRAMs)
+   * - r24
+     - 65e7331
+     - routed, GDS, full sign-off (PASS)
+     - +0.423
+     - 0.000
+     - +0.097
+     - 0
+     - 0
+     - 54,821
+     - 2,297,542 (cells and SRAMs)
 
 Setup figures are at the slow corner in mode ``func`` with 5% derate and the setup uncertainty, with ideal clocks up to placement and from sign-off's own extraction for routed runs.
 Hold figures are the worst over modes and corners.

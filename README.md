@@ -10,7 +10,7 @@ The picture is the final GDS of run r23 (release 1.4), with the eight SRAMs in o
 
 Release 1.4 is a new layout of the RTL with three mends of the deskew and the lane error counters, on the flow of release 1.2.
 It is signed off by run r23 (`runs/r23_release_1_4.rst`): the flow of commit db13bcf in a fresh clone with an empty build folder at six threads, then `signoff run signoff/marialite_ts.toml --record` at commit 5b89699 on that build, which gave `SIGNOFF PASS marialite_ts: 30 passed; not applicable: rebuilt, levels, faults, record` in both modes at the slow, typical and fast corners. The own checks (on the SPEF of an earlier sign-off of the same build), the view checks, the strict antenna deck, the model check and the probe build with the witness runs passed in the same clone, each with its bad cases failing.
-The steps of `make signoff` were run by hand, side by side, not as the one command, and the commits after 5b89699 add only documents and run records.
+Those steps were run by hand, side by side. Run r24 (`runs/r24_make_signoff.rst`) then ran them as the one command, `make -j2 signoff RUN=r24 NUM_CORES=6 SIGNOFF_RECORD=1` at commit 65e7331 in a fresh clone with an empty build folder, which ended with status 0 and the same `SIGNOFF PASS` line. Its final DEF, netlist and routed database equal r23's byte for byte, its SPEF files differ only in their date line, and sign-off's figures are r23's apart from the run times, so r23's figures below stand for both runs. The commits after 5b89699 add only documents and run records.
 An earlier sign-off of the same build failed only its goal of at most 2,000 cells added against release 1.0 (12,843), a goal set when release 1.2 laid out 1.0's netlist again; a new synthesis renames thousands of gates, so the goal is gone from the configuration.
 Release 1.4 has had no release run, because the slot latency after a `tx<n>_ready` hold misses the requirements' limit and stands in `signoff/pending`, so it is signed off but not released.
 
@@ -86,9 +86,9 @@ Each figure names its run. The figures of release 1.4 are those of run r23 (`run
 | DRC and LVS of the GDS | clean | clean | r23 |
 | Antennas, strict copy of the kit's deck | ratio up to 220 | no violation | r23 |
 | Outline | 2,080 x 2,370 um | 2,080 x 2,370 um, 4,929,600 um2 | r09, r23 |
-| Sign-off | SIGNOFF PASS in both modes | SIGNOFF PASS (no release run) | r23 |
+| Sign-off | SIGNOFF PASS in both modes | SIGNOFF PASS (no release run) | r23, r24 |
 
-The records of the runs are `runs/r23_release_1_4.rst` (with the table of 1.2 against 1.4), `runs/r18_release_1_2.rst`, `runs/r09_clean_signoff.rst` and `runs/r12_release_1_1.rst`, with the run table in `runs/runs.rst` and sign-off's figures in `runs/signoff.csv`.
+The records of the runs are `runs/r23_release_1_4.rst` (with the table of 1.2 against 1.4), `runs/r24_make_signoff.rst`, `runs/r18_release_1_2.rst`, `runs/r09_clean_signoff.rst` and `runs/r12_release_1_1.rst`, with the run table in `runs/runs.rst` and sign-off's figures in `runs/signoff.csv`.
 
 ## Outline
 
@@ -114,7 +114,7 @@ Coverage (90% of lines and branches) runs in CI with the bench and the mutants.
 
 Closed: the specification, the interface, the integration notes and the review table (`doc/`), the reference model (`model/`), the RTL (`rtl/`) with the deskew and counter mends, the top-level testbench (`tb/`) with its checks of those faults, its skew run, mutants and coverage, and the probe build for figures that the pins do not show, the constraints of both modes (`constraints/`), the flow from synthesis to GDS (`flow/`) with its own clock and reset trees, spare clusters, decap, a diode at every input, a slew and capacitance margin at global route and an ECO stage on the routed database that sizes for the limits and for setup, the hand-off views of both modes (`make views`) with the spare list and their read-back checks, and the own checks.
 
-Open: a release run (`signoff run --release`), which the slot latency miss blocks; a single `make signoff` in a fresh clone, since r23 ran its steps by hand; and revision 2 on the mended RTL, since its patches apply at commit 685a877 only and release 1.3 lacks the mends.
+Open: a release run (`signoff run --release`), which the slot latency miss blocks; and revision 2 on the mended RTL, since its patches apply at commit 685a877 only and release 1.3 lacks the mends.
 `signoff/pending` holds one row, the slot latency after a `tx<n>_ready` hold, which misses the requirements' six cycles (see below).
 
 Open, and weaknesses noted:
