@@ -230,8 +230,8 @@ Every word that is read from a queue reaches the output, whatever ``tx<n>_ready`
 
 Throughput and latency, with ``tx<n>_ready`` high:
 
-- the first word of a slot is at the output pin (``tx<n>_valid`` high) 5 core cycles after the slot boundary when its queue holds data at the boundary, unless an earlier hold of ``tx<n>_ready`` has left the output behind, which delays it by the words that the output is behind, up to 14 cycles in all (this misses the requirements' limit of 6 cycles),
-- the output moves one word per core cycle while its queue holds data, except for two cycles after each fragment end, which carry that frame's descriptor and CRC, so the next frame's first word follows the last data word within three cycles,
+- the first word of a slot is at the output pin (``tx<n>_valid`` high) 5 core cycles after the slot boundary when its queue holds data at the boundary, or 6 when the queue's last read took the last word of a page before the next page was allocated, unless an earlier hold of ``tx<n>_ready`` has left the output behind, which delays it by the words that the output is behind, up to 14 cycles in all (this misses the requirements' limit of 6 cycles),
+- the output moves one word per core cycle while its queue holds data, except for two cycles after each fragment end, which carry that frame's descriptor and CRC, and one cycle before the first word of a page that was allocated after the last word of the page before it had been read, so the next frame's first word follows the last data word within three cycles,
 - a slot's reads are issued from the last cycle of the previous slot up to the slot's fourth-last cycle, and an open frame is closed in the third-last cycle.
 
 Register port

@@ -227,6 +227,7 @@ Read issue and credits
 
 In each slot, the read issue of an input reads the queue that the rotation assigns, one word per cycle while words are readable.
 The address of the slot's first read is prepared in the last cycle of the previous slot, so the boundary costs no cycle.
+A queue whose read took the last word of a page before the next page existed moves to that page in its next read cycle, which reads no word.
 
 The read issue leaves two cycles after every fragment end that it issues, in which the output sends the closing descriptor and CRC.
 It stops when fewer than three cycles of the slot remain, so the last frame of the slot closes inside it.
@@ -259,7 +260,7 @@ Pipeline
      - read address register, SRAM port B, bank read-data register, crossbar into the output register, frame and skid stage, pin register
 
 The read address register is loaded at the slot boundary, the SRAM samples it one cycle later, and the bank read-data register, output register, skid stage and pin register follow one cycle each.
-The first word of a slot is therefore at the pin five cycles after the boundary, within the limit of six, unless an earlier hold has left the output behind (see below).
+The first word of a slot is therefore at the pin five cycles after the boundary, or six when the slot begins with a page move, within the limit of six, unless an earlier hold has left the output behind (see below).
 The read pipeline has no stage to spare.
 
 The crossbar is one cycle from each of the eight bank read-data registers to each of the four output registers.

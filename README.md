@@ -67,7 +67,7 @@ Each figure names its run. The figures of release 1.4 are those of run r23 (`run
 | Lost words at the model's worst case of each slot length from 156 to 162, lanes at exactly +-100 ppm | 0 | 0, input 0 needs all 32 of its pages at 157 to 161 (probe build) | r23 |
 | Pages of one input, every spread map and slot length from 16 to 256, model with the deskew hold, burst and jitter | 32 | 32 at 156 to 162 cycles, at most 31 elsewhere | r11 |
 | Lane load in the workload | >= 99% | 99.79% | r23 |
-| Slot latency, boundary to first word at the pins | 6 cycles | missed after a `tx<n>_ready` hold: 7 cycles in the probe build's pages run of release 1.2 (44 slots), 8 cycles with holds of 1 to 12 cycles that end 3 to 12 cycles before the boundary (a stimulus that the project's benches do not run), up to 14 by the design's mechanism (in `signoff/pending`); 5 cycles in every slot that no hold has left behind (probe build) | r23; pages run of r18's commit |
+| Slot latency, boundary to first word at the pins | 6 cycles | missed after a `tx<n>_ready` hold: 7 cycles in the probe build's pages run of release 1.2 (44 slots), 8 cycles with holds of 1 to 12 cycles that end 3 to 12 cycles before the boundary (a stimulus that the project's benches do not run), up to 14 by the design's mechanism (in `signoff/pending`); 5 cycles in every measured slot that no hold has left behind (probe build), 6 where the slot begins with a page move | r23; pages run of r18's commit |
 | Line and branch coverage | 90% | 100% and 100% (658 lines, 222 branches) | r23 |
 | Mutants caught | 85% of 30, 70% of 20 control | 96.7%, 95% (the two survivors of release 1.2, below) | r23 |
 | Setup slack, worst over modes and corners | >= 0 | +0.423 ns (+0.305 in release 1.2) | r23 |
